@@ -1,0 +1,484 @@
+Rundu-KVB interface
+===================
+
+This page gives everything that can be seen at the ports and registers of
+``kvb``. A testbench written from it alone should be able to check the block.
+Times are in cycles of ``clk`` unless ``pclk`` is named. A cycle in which a
+valid and a ready (or a valid alone, on a credit port) are both high at the
+rising edge of the clock is a transfer.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 0.937 ns (1.067 GHz)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous at the pin. It is also the
+       ARESETn of the AXI interface and the reset of the score and value
+       engines.
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous at the pin
+
+Each reset passes a two-flop synchronizer in its own domain, and ``rst_n``
+also passes one into ``pclk``. The block's state follows the synchronized
+reset, two or three edges after the pin. The handshake outputs follow the pin
+itself: ``axi_arvalid``, ``axi_rready``, ``desc_ready``, ``score_ready``,
+``k_valid``, ``v_valid`` and ``rescale_valid`` are low in every cycle in which
+``rst_n`` is low, and ``apb_ready`` is low in every cycle in which ``presetn``
+is low. No port therefore offers or accepts a transfer while the logic behind
+it is in reset.
+
+A core reset (``rst_n`` alone) clears the page list, the ring, every context,
+the softmax state pipeline (not the state macro's contents), all core
+registers and all credit counters. Reads outstanding on AXI are forgotten: the
+AXI slave is reset with the same ``rst_n``, as AXI requires. The APB slave
+keeps running, and an APB access to any register but ``APB_STATUS`` during a
+core reset ends at once with ``apb_slverr`` = 1 and ``apb_rdata`` = 0. An
+access that was under way when the core reset asserted ends the same way and
+is never repeated after the reset.
+
+An APB reset (``presetn`` alone) resets the APB slave only. The core, its
+registers and its traffic continue untouched. An access whose setup phase
+falls in the last cycles of the APB reset still completes, because the slave
+decodes ``apb_sel`` and ``apb_enable`` as levels.
+
+After ``rst_n`` rises the core is disabled (``CTRL.ENABLE`` = 0) and
+``desc_ready`` stays low until software sets the enable bit.
+
+Page descriptors (west)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``desc_valid``
+     - in
+     - descriptor offered
+   * - ``desc_ready``
+     - out
+     - descriptor taken when both are high
+   * - ``desc_data[63:0]``
+     - in
+     - the descriptor of one page
+
+A descriptor describes one page of one KV head: 16 tokens at head dimension
+128 in FP8, so 2 KB of K and 2 KB of V, each in a 2 KB aligned block of a
+40-bit address space.
+
+.. list-table:: Descriptor fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 28:0
+     - ``k_block``
+     - address bits 39:11 of the K block
+   * - 57:29
+     - ``v_block``
+     - address bits 39:11 of the V block
+   * - 59:58
+     - ``tiles``
+     - number of query tiles that read this page, minus one (1 to 4)
+   * - 60
+     - ``first_page``
+     - first page of a head: the softmax state of every row is started afresh
+   * - 61
+     - ``last_page``
+     - last page of a head: carried on ``v_last_page``
+   * - 63:62
+     - reserved
+     - ignored
+
+Descriptors are kept in order in the page list, 128 deep. ``desc_ready`` is
+high when the block is enabled, out of reset and the page list has room. It
+may drop for a cycle after each transfer, so a descriptor is taken at most
+every other cycle. The bench must not rely on any other pattern.
+
+AXI4 read master (west)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - read address handshake
+   * - ``axi_araddr[39:0]``
+     - out
+     - ``{k_block, 11'b0}`` or ``{v_block, 11'b0}``
+   * - ``axi_arlen[7:0]``
+     - out
+     - always 63 (64 beats)
+   * - ``axi_arsize[2:0]``
+     - out
+     - always 3'b101 (32 bytes)
+   * - ``axi_arburst[1:0]``
+     - out
+     - always 2'b01 (INCR)
+   * - ``axi_arid[3:0]``
+     - out
+     - always 0
+   * - ``axi_arcache[3:0]``, ``axi_arprot[2:0]``
+     - out
+     - from register ``AXI_ATTR``
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - read data handshake
+   * - ``axi_rdata[255:0]``
+     - in
+     - data, little-endian: bits ``8*b+7:8*b`` are byte ``b`` of the beat
+   * - ``axi_rresp[1:0]``
+     - in
+     - OKAY and EXOKAY are good, SLVERR and DECERR mark an error
+   * - ``axi_rlast``
+     - in
+     - last beat of a burst
+   * - ``axi_rid[3:0]``
+     - in
+     - ignored: every read uses ID 0, so beats return in order
+
+Each descriptor gives two bursts, first K, then V, each 64 beats of 32 bytes.
+A page's bursts are issued once a ring slot has been reserved for it, so at
+most four pages (eight bursts) are outstanding. Address-channel signals are
+held stable while ``axi_arvalid`` is high and ``axi_arready`` is low.
+
+``axi_rready`` is high whenever ``rst_n`` is high (after the synchronizer has
+released the core) and never depends on ``axi_rvalid``. The block never
+back-pressures read data. R beats are counted against the bursts in issue
+order. A beat with no burst outstanding (after a core reset, for example) is
+taken and dropped, and sets ``STATUS.AXI_STRAY``. An ``axi_rlast`` that
+disagrees with the beat count also sets ``STATUS.AXI_STRAY``, and the count
+decides where the burst ends. A beat with SLVERR or DECERR still lands, marks
+its page's K or V half as bad, and sets ``STATUS.AXI_RESP``.
+
+Two R beats make one 512-bit stream beat: stream beat ``j`` of a half is
+``{R beat 2j+1, R beat 2j}`` of that half's burst, so bits ``8*b+7:8*b`` of
+stream beat ``j`` hold byte ``64*j + b`` of the block. One token row is 128
+bytes, stream beats ``2i`` and ``2i+1`` for token ``i``.
+
+A stream beat can be read five cycles or fewer after the R beat that
+completes it was accepted. With its stream waiting on nothing else (a context
+and a credit are there, and it is the next beat of the pass) the beat appears
+on ``k_valid`` or ``v_valid`` at most ten cycles after that R beat.
+
+K and V streams (east)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``k_valid``
+     - out
+     - a K beat, taken by the score engine in that cycle (no ready)
+   * - ``k_data[511:0]``
+     - out
+     - stream beat of the page's K half
+   * - ``k_context[2:0]``
+     - out
+     - context of the pass (0 to ``CONTEXTS`` - 1)
+   * - ``k_tile[1:0]``
+     - out
+     - query tile of the pass (0 to ``tiles``)
+   * - ``k_first``, ``k_last``
+     - out
+     - first (beat 0) and last (beat 31) beat of the pass
+   * - ``k_error``
+     - out
+     - the page's K half had an AXI error response
+   * - ``k_credit``
+     - in
+     - one credit back in each cycle in which it is high
+   * - ``v_valid``, ``v_data[511:0]``, ``v_context[2:0]``, ``v_tile[1:0]``,
+       ``v_first``, ``v_last``, ``v_error``, ``v_credit``
+     - 
+     - the same for the page's V half
+   * - ``v_last_page``
+     - out
+     - the page is the last page of its head
+
+A pass is one query tile's read of one page half: its 32 beats in order,
+beat 0 to beat 31. Passes on the K stream come in order of page, then tile
+0 to ``tiles``. Each K pass holds a context from its first beat until its V
+pass has sent its last beat. V passes come in the order of their K passes.
+Beats of one pass may have gaps between them, and passes may follow one
+another with no gap.
+
+Each stream has a credit counter, loaded from the ``CREDITS`` register while
+``CTRL.ENABLE`` is 0. A beat takes one credit and each cycle of ``k_credit``
+(``v_credit``) returns one. The number of beats sent and not yet returned
+never exceeds the programmed count. At the default of 16 and a credit that
+returns within eight cycles of its beat, a stream runs at one beat a cycle.
+Returning more credits than were taken is outside this contract.
+
+Score return (east)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``score_valid``, ``score_ready``
+     - in, out
+     - one row's result
+   * - ``score_data[31:0]``
+     - in
+     - the row's maximum score ``t``, FP32, already scaled by log2(e)
+   * - ``score_data[63:32]``
+     - in
+     - the row's sum ``s``, FP32, not negative (bit 63 is ignored)
+   * - ``score_data[67:64]``
+     - in
+     - row, 0 to 15
+   * - ``score_data[69:68]``
+     - in
+     - tile, as on ``k_tile``
+   * - ``score_data[72:70]``
+     - in
+     - context, as on ``k_context``
+   * - ``score_data[95:73]``
+     - in
+     - reserved, ignored
+
+The score engine answers each K pass with 16 returns, rows 0 to 15 in order,
+and answers passes in the order of the K stream. It must start a pass's
+return within 28 cycles of the pass's last K beat (the latency ``S``), or the
+page time grows as the specification derives. ``score_ready`` is high whenever
+``rst_n`` is high and the core is out of reset. The block expects the next
+row of the oldest K pass that has started and has not had all 16 returns. A
+return whose context, tile or row differs from that sets
+``STATUS.RETURN_TAG`` and is applied as if it carried the expected tag. A
+return with no K pass waiting for it sets ``STATUS.RETURN_TAG`` and is
+dropped.
+
+Rescale rows (east)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``rescale_valid``
+     - out
+     - one row's factors, taken by the value engine in that cycle
+   * - ``rescale_context[2:0]``, ``rescale_tile[1:0]``, ``rescale_row[3:0]``
+     - out
+     - the return that the row answers
+   * - ``rescale_data[31:0]``
+     - out
+     - ``a``, the factor of the old state, FP32
+   * - ``rescale_data[63:32]``
+     - out
+     - ``b``, the factor of this page, FP32
+   * - ``rescale_data[95:64]``
+     - out
+     - ``l'``, the row's new running sum, FP32
+   * - ``rescale_credit``
+     - in
+     - one credit back each cycle, as on the streams
+
+Each return gives one rescale row, in return order. All 16 rows of a pass
+have left on ``rescale_valid`` before the first V beat of that pass (the last
+``rescale_valid`` of the pass is in an earlier cycle than its first
+``v_valid``). The value engine computes ``O' = a * O + b * (P V)`` for each
+row and divides by ``l'`` after the V pass whose ``v_last_page`` is 1.
+
+Online-softmax update
+---------------------
+
+The block keeps, for each tile and row (64 rows), a running maximum ``m`` and
+a running sum ``l`` in FP32. A return with maximum ``t`` and sum ``s`` for a
+row gives ``m'``, ``l'``, ``a`` and ``b`` by the first rule that applies:
+
+1. The page has ``first_page`` = 1: ``m' = t``, ``l' = s``, ``a`` = 0,
+   ``b`` = 1.
+2. ``t`` is minus infinity (every score of the row masked): ``m' = m``,
+   ``l' = l``, ``a`` = 1, ``b`` = 0.
+3. ``m`` is minus infinity: ``m' = t``, ``l' = s``, ``a`` = 0, ``b`` = 1.
+4. ``m >= t``: ``m' = m``, ``a`` = 1, ``b = p(d)``.
+5. ``m < t``: ``m' = t``, ``a = p(d)``, ``b`` = 1.
+
+Here ``d = -|m - t|``, with ``m - t`` an FP32 subtraction rounded to nearest
+even. The new sum is ``l' = l * a + s * b``, where the product with a factor
+of 1 is exact, a product with ``p(d)`` is an FP32 multiplication and the sum
+is an FP32 addition, both rounded to nearest even. In rules 1 and 3 ``l'`` is
+``s`` exactly, and in rule 2 it is ``l``. The sign of ``s`` is taken as 0.
+Subnormal inputs are read as zero and subnormal results are written as zero.
+A result too large for FP32 becomes plus infinity. Scores that are NaN or plus
+infinity are outside this contract, and so no NaN enters the state.
+
+``p(d)`` is 2 to the power ``d``, by table and linear interpolation:
+
+1. If ``d`` is minus infinity or below -126, ``p(d)`` is 0.
+2. Otherwise take ``x = floor(d * 65536)``, an integer from -8257536 to 0,
+   ``i = floor(x / 65536)`` (from -126 to 0), ``f = x - 65536 * i`` (from 0 to
+   65535), ``k = f >> 10`` and ``r = f & 1023``.
+3. With the table ``T[n] = round(2 ** (n / 64) * 2 ** 23)`` for ``n`` = 0 to
+   64 (so ``T[0]`` = 8388608 and ``T[64]`` = 16777216), the significand is
+   ``q = T[k] + (((T[k+1] - T[k]) * r) >> 10)``, from 2**23 to 2**24 - 1.
+4. ``p(d)`` is the FP32 number with sign 0, biased exponent ``i + 127`` and
+   fraction ``q - 2**23``.
+
+``m'`` and ``l'`` are written back to the row before the row's next return
+is read. Returns for one row are at least 16 returns apart.
+
+Registers (APB, north)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``apb_addr[11:0]``
+     - in
+     - byte address; bits 1:0 are ignored
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - APB control
+   * - ``apb_wdata[31:0]``
+     - in
+     - write data
+   * - ``apb_rdata[31:0]``
+     - out
+     - read data, valid while ``apb_ready`` is high
+   * - ``apb_ready``
+     - out
+     - the access ends in this ``pclk`` cycle
+   * - ``apb_slverr``
+     - out
+     - the access failed, valid while ``apb_ready`` is high
+
+Every access takes some ``pclk`` cycles, because each core register is reached
+through a request and acknowledge handshake into ``clk``. An access to an
+address that is not listed ends with ``apb_slverr`` = 1, reads 0 and writes
+nothing.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``CTRL``
+     - 0 ``ENABLE``
+     - RW
+     - 0
+     - takes descriptors when 1; credit counters load while 0
+   * - 0x004
+     - ``STATUS``
+     - 0 ``AXI_RESP``, 1 ``AXI_STRAY``, 2 ``RETURN_TAG``
+     - W1C
+     - 0
+     - sticky errors, cleared by writing 1
+   * - 0x004
+     - ``STATUS``
+     - 8 ``IDLE``
+     - RO
+     - 1
+     - page list and ring empty and no read outstanding
+   * - 0x008
+     - ``CREDITS``
+     - 7:0 ``K``, 15:8 ``V``, 23:16 ``RESCALE``
+     - RW
+     - 16, 16, 16
+     - initial credit counts; 0 stops the stream
+   * - 0x00C
+     - ``AXI_ATTR``
+     - 3:0 ``ARCACHE``, 6:4 ``ARPROT``
+     - RW
+     - 0x3, 0
+     - driven on ``axi_arcache`` and ``axi_arprot``
+   * - 0x010
+     - ``QUEUE``
+     - 7:0 ``DESCRIPTORS``, 10:8 ``PAGES``
+     - RO
+     - 0
+     - descriptors in the page list (0 to 128), pages in the ring (0 to 4)
+   * - 0x014
+     - ``RETIRED``
+     - 31:0
+     - RO
+     - 0
+     - pages retired since the core reset, wrapping
+   * - 0x018
+     - ``CONFIG``
+     - 3:0 ``CONTEXTS``, 15:8 ``VERSION``
+     - RO
+     - ``CONTEXTS``, 1
+     - build parameters
+   * - 0x0FC
+     - ``APB_STATUS``
+     - 0 ``CORE_RESET``
+     - RO
+     - ---
+     - in ``pclk``: the core is in reset. Never ends with an error.
+
+Writes to ``CREDITS`` while ``CTRL.ENABLE`` is 1 change the register and not
+the counters. Software clears ``ENABLE`` only when ``STATUS.IDLE`` is 1 and
+every credit has come back. Clearing it earlier stops new descriptors, lets the
+ring finish, and leaves the counters undefined.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - fill write and a K or V read on one bank pair in one cycle
+     - the read wins; the write waits one cycle in the write buffer and is
+       never lost. Not visible at the ports, except within the ten-cycle bound
+       above.
+   * - two returns for one state row
+     - at least 16 returns apart; each sees the state that the other wrote.
+   * - ``desc_valid`` in the first cycle after ``rst_n`` rises
+     - not taken: ``desc_ready`` is low until ``ENABLE`` is set.
+   * - APB access during a core reset
+     - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0, whatever the address
+       (``APB_STATUS`` aside).
+   * - APB access cut by a core reset
+     - ends with ``apb_slverr`` = 1; the write may or may not have reached the
+       register before the reset, which clears it anyway. It is never
+       repeated afterwards.
+   * - APB setup phase in the first ``pclk`` cycle after ``presetn`` rises
+     - completes normally.
+   * - R beat with no read outstanding
+     - dropped, ``STATUS.AXI_STRAY`` set.
+   * - R beats outstanding when ``rst_n`` asserts
+     - the slave is reset too; any beat that still comes is dropped as a stray.
+   * - write to ``STATUS`` bit that is being set in the same cycle
+     - the bit stays set.
+   * - score return with a wrong tag
+     - ``STATUS.RETURN_TAG`` set, applied to the expected row.

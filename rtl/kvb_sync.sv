@@ -1,0 +1,24 @@
+// Two-flop synchronizer
+module kvb_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stage <= RESET_VALUE;
+      out <= RESET_VALUE;
+    end else begin
+      first_stage <= in;
+      out <= first_stage;
+    end
+  end
+
+endmodule
