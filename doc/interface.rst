@@ -97,7 +97,9 @@ A descriptor describes one page of one KV head: 16 tokens at head dimension
      - number of query tiles that read this page, minus one (1 to 4)
    * - 60
      - ``first_page``
-     - first page of a head: the softmax state of every row is started afresh
+     - first page of a head: the softmax state of every row of its tiles is
+       started afresh. Every tile that reads a later page of the head must
+       have read its first page.
    * - 61
      - ``last_page``
      - last page of a head: carried on ``v_last_page``
@@ -221,7 +223,9 @@ K and V streams (east)
 A pass is one query tile's read of one page half: its 32 beats in order,
 beat 0 to beat 31. Passes on the K stream come in order of page, then tile
 0 to ``tiles``. Each K pass holds a context from its first beat until its V
-pass has sent its last beat. V passes come in the order of their K passes.
+pass has sent its last beat. Contexts are taken in turn: the ``n``-th K pass
+after a core reset uses context ``n mod CONTEXTS``, and waits for it to be
+free. V passes come in the order of their K passes.
 Beats of one pass may have gaps between them, and passes may follow one
 another with no gap.
 
@@ -328,9 +332,13 @@ even. The new sum is ``l' = l * a + s * b``, where the product with a factor
 of 1 is exact, a product with ``p(d)`` is an FP32 multiplication and the sum
 is an FP32 addition, both rounded to nearest even. In rules 1 and 3 ``l'`` is
 ``s`` exactly, and in rule 2 it is ``l``. The sign of ``s`` is taken as 0.
-Subnormal inputs are read as zero and subnormal results are written as zero.
-A result too large for FP32 becomes plus infinity. Scores that are NaN or plus
-infinity are outside this contract, and so no NaN enters the state.
+Subnormal inputs are read as zero. Each operation rounds its result to 24 bits
+as if the exponent range were unbounded, and a rounded result below 2**-126 is
+written as zero, so the product is flushed before the addition. A result too
+large for FP32 becomes plus infinity. A product with a factor of 0 is 0, also
+when the sum is infinite. ``s`` may be plus infinity. A ``t`` that is NaN or
+plus infinity, and an ``s`` that is NaN, are outside this contract, and so no
+NaN enters the state.
 
 ``p(d)`` is 2 to the power ``d``, by table and linear interpolation:
 
@@ -441,7 +449,7 @@ nothing.
      - ``APB_STATUS``
      - 0 ``CORE_RESET``
      - RO
-     - ---
+     - none
      - in ``pclk``: the core is in reset. Never ends with an error.
 
 Writes to ``CREDITS`` while ``CTRL.ENABLE`` is 1 change the register and not

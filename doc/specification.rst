@@ -1,0 +1,757 @@
+Rundu-KVB specification
+=======================
+
+Rundu-KVB (level and top module ``kvb``) is the key-value streaming buffer of
+one attention core. It sits between one LPDDR5X channel and the core's score
+and value engines. A scheduler hands it the pages of one KV head, and the
+buffer fetches each page once, holds up to four pages in eight single-port
+banks and streams every page once to each query tile that reads it. The K rows
+go to the score engine first. When the engine has returned the row maxima and
+sums of a tile, the buffer updates that tile's online-softmax state, sends the
+rescale factors to the value engine and then streams the V rows of the page.
+The chip has eight attention cores and one buffer in each.
+
+The block is one flat level on ASAP7, closed at 1.067 GHz, with about 50,000
+cells and ten SRAM macros. Everything seen at the ports and registers is
+specified in the interface document (Rundu-KVB interface), which is binding.
+This document explains how the block meets it and derives the sizes and
+margins that the implementation works to.
+
+Normal operation
+----------------
+
+A page is 16 tokens of one KV head at head dimension 128 in FP8, so 2 KB of K
+and 2 KB of V. Each descriptor names the page's K and V blocks, the number of
+query tiles that read it (1 to 4) and whether it is the first or last page of
+its head. The page's life in the block runs as follows.
+
+1. The descriptor queue stores the descriptor in the page list.
+2. When the ring has a free slot, the fill engine reserves the tail slot,
+   latches the tile count and flags for it, and issues two 64-beat AXI4 INCR
+   bursts (K, then V).
+3. R beats are paired into 512-bit stream beats and written to the slot's
+   banks. Each written beat raises the slot's landed count for its half.
+4. Each tile of the page is a K pass. A pass takes a context, reads the 32 K
+   beats of the slot in order and sends them on the ``k_`` port. It may start
+   before the page has fully landed, since each beat is read once it is there.
+5. The score engine returns 16 rows for the pass. Each return updates one
+   row of the softmax state, and its rescale row leaves on the ``rescale_``
+   port at once.
+6. Once all 16 rescale rows of the pass have left, its V pass becomes
+   eligible. It reads the 32 V beats of the slot and sends them on the ``v_``
+   port, and the context is freed.
+7. When the V passes of every tile of the head slot have been granted, the
+   slot retires and the ring's head moves on.
+
+The ring follows the buffet discipline of "Buffer management strategies for
+DNN accelerators", section 5.8.3: fills land at the tail, reads are offsets
+from the head, the softmax state is read and updated in place, and the head
+shrinks by one page once every reader of that page is done. The reads of one
+page by several tiles are the reuse that the buffer exists for, since every
+byte of K and V crosses the LPDDR5X channel once and leaves the block up to
+four times.
+
+Data sizes
+----------
+
+The channel and the core clock are tied. The core clock is the channel's
+transfer rate divided by eight, so one AXI beat of 256 bits a cycle exactly
+matches the channel.
+
+.. list-table:: Bandwidth and page sizes
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - channel bandwidth
+     - 8,533 MT/s x 32 bit
+     - 34.1 GB/s
+   * - core clock
+     - 8,533 MT/s / 8
+     - 1.067 GHz (0.937 ns)
+   * - bytes a core cycle
+     - 34.1 GB/s / 1.067 GHz
+     - 32 B, one 256-bit AXI beat
+   * - page half (K or V)
+     - 16 tokens x 128 x 1 B
+     - 2 KB, 64 AXI beats, 32 stream beats of 512 bits
+   * - token row
+     - 128 x 1 B
+     - 1,024 bits, two stream beats
+   * - page
+     - K and V halves
+     - 4 KB, 128 AXI beats
+   * - pass
+     - one tile reads one half
+     - 32 stream beats
+   * - bank
+     - 64 x 256 bits
+     - 2 KB
+   * - ring
+     - 8 banks
+     - 16 KB, four pages
+
+With four tiles a page, every resource of the page's life needs the same
+time. The fill port takes 128 cycles for the 128 AXI beats of a page. The K
+stream sends four passes of 32 beats, so 128 cycles, and the V stream does the
+same. The target of 140 cycles a page therefore leaves 12 cycles (9%) for the
+stalls of all three together. The bank map below is what keeps them from
+stalling one another.
+
+Ring and bank map
+-----------------
+
+The ring has four slots. A slot holds one page, K and V, and keeps the page's
+tile count, its first-page and last-page flags, a landed count and an error
+mark for each half, and a done bit for each pass. The head and tail pointers
+wrap modulo four.
+
+Banks 0 to 3 hold K and banks 4 to 7 hold V. Within each group the banks form
+two pairs, and each pair has a low bank (bits 255:0 of a stream beat) and a
+high bank (bits 511:256). Bank ``4h + 2p + s`` is half ``h`` (0 for K, 1 for
+V), pair ``p`` and side ``s`` (0 low, 1 high). Stream beat ``j`` of a slot's
+half lives in pair ``j mod 2``, at row ``16 * slot + j / 2`` of both banks of
+the pair. For example, K beat 13 of slot 2 is row 38 of banks 2 and 3.
+
+Two properties follow from the map.
+
+* The K and V streams never meet, because each reads only its own group.
+* A fill write waits at most one cycle. A stream reads its beats in order, so
+  its reads alternate between the two pairs of its group, also across a pass
+  boundary (beat 31 is in pair 1 and beat 0 in pair 0), and whatever gaps it
+  has. A pair is therefore never read in two consecutive cycles, and the pair
+  that a write needs is free in one of any two. Reads always win the grant, and
+  the write waits in a one-beat buffer. A write of a whole stream beat needs
+  two R beats, so writes come at most every other cycle and the buffer is
+  always empty again before the next beat is complete.
+
+The grant decides in one cycle for the three requesters (fill write, K read,
+V read). A read is granted only when its beat has landed and its stream holds
+a credit. A landed count advances when the write is granted, and the write
+reaches the macro one cycle before any read that the count has allowed.
+
+Read path
+---------
+
+From the grant, a read reaches the east edge after a fixed five cycles. The
+requirement allows six. Nothing in the path stalls, so no beat is ever held
+and there is no skid buffer. The spare cycle is not spent, because the
+score engine's credit loop and the context hold time both include this
+latency.
+
+.. list-table:: Read latency, in cycles after the grant cycle
+   :header-rows: 1
+
+   * - cycle
+     - register holding the beat
+     - place
+   * - 1
+     - bank address register (address, enable)
+     - at each bank, on the bank's clock leaf
+   * - 2
+     - SRAM output (data about 220 ps after the edge)
+     - bank
+   * - 3
+     - capture register, after the pair select
+     - low half in the column channel, high half in the east strip
+   * - 4
+     - transport register
+     - east strip
+   * - 5
+     - output register (``k_data``, ``v_data`` and tags)
+     - at the east edge
+
+Each stream has a credit counter. The default of 16 credits covers the loop
+from a grant through the port (five cycles), the engine's credit return
+within eight cycles of the beat and the credit's input register, so a stream
+with prompt credits runs at one beat a cycle.
+
+Fill path
+---------
+
+A stream beat can be granted for reading at most five cycles after the R beat
+that completes it was accepted. The planned stages use four of them at worst.
+
+.. list-table:: Fill to readable, in cycles after the R transfer
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - R beat accepted (``axi_rvalid`` and ``axi_rready`` high)
+   * - 1
+     - beat in the R input register. The second R beat of a pair completes
+       the stream beat.
+   * - 2
+     - stream beat in the write buffer, write granted (cycle 3 if a read
+       holds the pair). The landed count advances at the end of the cycle.
+   * - 3
+     - a read of the beat can be granted (cycle 4 after a wait)
+   * - 8
+     - the beat is at the east edge (cycle 9 after a wait)
+
+The interface states the resulting bound at the port, ten cycles from the R
+beat when the stream waits on nothing else.
+
+An R beat with an error response still lands, and it marks its slot's half as
+bad. Every beat read from that half then carries ``k_error`` or ``v_error``.
+``axi_rready`` never drops while the core is out of reset, because every R
+beat has a reserved place in its slot.
+
+Passes, contexts and page time
+------------------------------
+
+K passes run in order of page and then tile. Pass ``n`` since the core reset
+takes context ``n mod CONTEXTS``. Because V passes run in the order of the K
+passes and a context is freed when its V pass has been granted in full,
+contexts come free in the same order, and taking them in turn never waits
+longer than taking any free one would.
+
+A context is held from the first K grant of its pass to the last V grant. We
+call that time the hold time ``H``. It is the sum of the steps below, with
+the score engine latency ``S`` counted from the last K beat at the port to
+the first return.
+
+.. list-table:: Context hold time
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - K pass
+     - 32
+   * - read latency
+     - 5
+   * - score engine latency
+     - ``S``
+   * - the other 15 returns
+     - 15
+   * - update pipeline ``P``
+     - 12
+   * - last rescale row sent, V pass eligible
+     - 1
+   * - V pass
+     - 32
+   * - total ``H``
+     - 97 + ``S``
+
+Each page needs one pass per tile, and ``CONTEXTS`` passes are in flight at
+once. The steady page time with four tiles a page is therefore the larger of
+the fill port's 128 cycles and ``4H / CONTEXTS``.
+
+.. list-table:: Page time in cycles, four tiles a page (``python3 -m model.kvb_model``)
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - ``S`` = 16
+     - ``S`` = 24
+     - ``S`` = 28
+     - ``S`` = 32
+     - ``S`` = 48
+     - ``S`` = 64
+   * - 2
+     - 226
+     - 242
+     - 250
+     - 258
+     - 290
+     - 322
+   * - 3
+     - 151
+     - 161
+     - 167
+     - 172
+     - 193
+     - 215
+   * - 4
+     - 128
+     - 128
+     - 128
+     - 129
+     - 145
+     - 161
+   * - 5 to 8
+     - 128
+     - 128
+     - 128
+     - 128
+     - 128
+     - 128 to 129
+
+With four contexts the fill port sets the pace while ``H`` is at most 128.
+The interface bounds ``S`` at 28 cycles, which keeps ``H`` at 125 and leaves
+three cycles for an update pipeline longer than planned (up to ``P`` = 15).
+The testbench models ``S`` = 24, where the page time is 128 cycles against
+the target of 140. At ``S`` = 64 the same block needs 161 cycles a page, and a
+second workload run at that latency checks that the page time follows
+``4H / CONTEXTS``.
+
+``CONTEXTS`` is the main size parameter. Each context adds its state and a
+rescale buffer of 16 rows of 96 bits. Of the values from 2 to 8, only 4 to 8
+meet 140 cycles a page at ``S`` = 24 (3 gives 161 and 2 gives 242). Among
+those, ``CONTEXTS`` is the value whose cell count at the first synthesis comes
+nearest 50,000, and never a lower one. Contexts are never added to reach a
+size. The first synthesis record in runs/ gives the cell count at each
+candidate and the page time at the chosen one. The planned value is 4.
+
+Online softmax
+--------------
+
+The state macro (64 x 64, two ports) holds one word for each tile and row
+(address ``{tile, row}``), a running maximum ``m`` and a running sum ``l`` in
+FP32. Scores arrive already scaled by log2(e), so the update works in base 2.
+A return with tile maximum ``t`` and tile sum ``s`` gives ``m' = max(m, t)``,
+and only one power of two is needed a row, for ``d = -|m - t|``. The factor of
+the smaller maximum is ``2^d`` and the other factor is 1, and
+``l' = l * a + s * b``. The interface gives the arithmetic bit-exact, with
+its special cases and the exact power-of-two algorithm (a 65-entry table with
+linear interpolation), under "Online-softmax update". Its rules are not
+repeated here.
+
+The special cases exist because a plain update can make NaN. On a head's
+first page ``m`` is still minus infinity, and a fully masked row also has
+``t`` at minus infinity, so ``m - t`` would be NaN and would stay in the row
+for the rest of the head. The first page therefore writes ``m' = t`` and
+``l' = s`` without a subtraction, a masked row keeps its state, and ``2^d``
+is 0 below -126.
+
+Rows of a tile are started afresh only by a page with ``first_page`` set.
+A head's first page must therefore be read by every tile that later pages of
+the head use, or a tile that first appears later starts from the state of an
+earlier head.
+
+Two points of the arithmetic are not spelled out by the interface. The
+reference model settles them as follows, and the RTL and the testbench's own
+reference must agree with it:
+
+* Subnormal results are detected after rounding. A result is rounded to 24
+  bits with an unbounded exponent and written as zero if it is then below
+  2^-126. A product that rounds up to 2^-126 is kept.
+* A running sum that overflowed to infinity times a factor of 0 gives 0. This
+  happens when the maximum later rises by more than 126, and it keeps NaN out
+  of the state.
+
+The pipeline reads the row, computes and writes it back in about 12 stages
+(at most 14), accepts a return every cycle and never stalls. Returns for one
+row are at least 16 returns apart, because a tile's 16 rows come in order, so
+the read of a row never meets the write of the same row. An assertion in the
+RTL checks that.
+
+The reference model is ``model/kvb_softmax.py`` (``update`` and ``p``), on
+bit patterns in integer arithmetic. ``model/kvb_model.py`` is the block-level
+model, which gives the bursts, the K, V and rescale streams with their tags
+and the error bits for given descriptors, memory contents and score returns.
+``model/softmax_vectors.py`` writes 443 update vectors, every special case
+above among them, to ``tests/cases/softmax_vectors.hex`` for the testbench's
+own reference.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``kvb_desc_queue``
+     - takes descriptors and keeps them in the page list (256 x 32 macro, two
+       words a descriptor, 128 deep)
+   * - ``kvb_fill``
+     - reserves a ring slot for the head descriptor, issues its two bursts,
+       assembles R beats into stream beats and holds one in the write buffer
+   * - ``kvb_ring``
+     - four slots with head and tail, landed counts, error marks and pass
+       done bits, and the retirement of the head slot
+   * - ``kvb_grant``
+     - one-cycle bank grant for the fill write and the K and V reads, pass
+       sequencing and context allocation
+   * - ``kvb_context``
+     - one query-tile context (``CONTEXTS`` of them) with its 16-row rescale
+       buffer
+   * - ``kvb_xbar``
+     - bank read capture, pair select and the K and V output pipelines
+   * - ``kvb_return``
+     - score return register and tag check
+   * - ``kvb_softmax``
+     - online-softmax pipeline and the state macro
+   * - ``kvb_credit``
+     - credit counters of the K, V and rescale ports
+   * - ``kvb_apb``, ``kvb_regs``
+     - APB slave in ``pclk`` and the register file in ``clk``, joined by a
+       four-phase request and acknowledge handshake
+   * - wrappers
+     - ``kvb_bank_ram``, ``kvb_state_ram``, ``kvb_page_list_ram``,
+       ``kvb_clock_gate``, ``kvb_sync``
+
+The grant with the read path behind it is the hardest unit for timing, and the
+softmax pipeline is the hardest for logic.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - used by
+   * - ``clk``
+     - 0.937 ns (1.067 GHz)
+     - 10 ns
+     - everything but the APB slave
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB slave and its half of the register handshake
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+The only crossings between the clocks are the register handshake and the
+synchronizers of the resets. The request and acknowledge pass two-flop
+synchronizers, and the address, data and response they guard are held stable
+while the request or acknowledge is high.
+
+Every flop has a synchronous reset or none. ``rst_n`` and ``presetn`` are
+asynchronous at the pins, and each passes a two-flop synchronizer in its own
+domain before use, and ``rst_n`` also passes one into ``pclk``. The block's
+state follows the synchronized reset, two or three edges after the pin. The
+handshake outputs of each domain are also ANDed with that domain's raw reset
+pin, so that no port offers or accepts a transfer from the cycle in which its
+reset asserts. That path from the pin is bounded by a maximum delay in the
+constraints.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what keeps running
+   * - ``rst_n``
+     - page list, ring, contexts, softmax pipeline (not the state macro's
+       contents), core registers, credit counters, and the AXI slave with it
+       as its ARESETn. The core leaves reset disabled.
+     - APB slave. Core-register accesses end at once with ``apb_slverr``,
+       and an access cut by the reset is never repeated, because the core
+       ignores the request until it has seen it low once.
+   * - ``presetn``
+     - APB slave only
+     - core, its registers and all traffic. An access whose setup phase falls
+       in the last cycles of the reset still completes, because the slave
+       decodes ``apb_sel`` and ``apb_enable`` as levels.
+
+After a core reset, R beats of reads issued before it are dropped as strays
+and set ``STATUS.AXI_STRAY``, so they can never be taken as data of a later
+page. A core reset also returns ``CREDITS`` to its default. Because the core
+leaves reset disabled and the credit counters load only while it is disabled,
+software programs the count again before it sets ``ENABLE``, and an engine
+never holds more credits than its buffer has room for. Every outcome seen at
+the ports is listed in the interface.
+
+Clock gates are ICG cells behind ``kvb_clock_gate``, with the test enable tied
+to ``scan_en``. They gate the fill assembly registers, each context's rescale
+buffer, the softmax pipeline and the read capture registers. A gate that
+clocks a flop with a reset has the synchronized reset ORed into its enable, so
+that the reset lands even while the enable is still unknown after power-up.
+
+The design has full scan with 16 chains, shifted at 10 ns on both clocks. The
+``pclk`` flops form a chain of their own, and no chain mixes clocks. In
+``shift`` every port is held to 4 ns of the 10 ns clock.
+
+Floorplan
+---------
+
+The data enters on the west and leaves on the east, and the floorplan follows
+it. The outline is a rectangle 1.25 times as tall as it is wide, with the long
+edges west and east. Utilization is the area of standard cells and macros
+over the core area, and it is 46% at the start.
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after scan and repair, first estimate
+     - 8,500
+   * - 8 banks of 64 x 256 (33.25 x 46.8 um each)
+     - 12,449
+   * - state macro 64 x 64 (8.36 x 28.0 um)
+     - 234
+   * - page list 256 x 32 (8.36 x 42.0 um)
+     - 351
+   * - total
+     - 21,534
+   * - core at 46%
+     - 46,813, so 193.5 um wide and 241.9 um tall
+
+These figures are the estimate. The real outline is computed at exactly 46%
+from the first synthesis and frozen with the RTL. The cell estimate includes
+the hold buffers at the macro inputs (about 2,300 pins, with a 55 ps hold
+requirement after derating).
+
+.. list-table:: Regions, west to east
+   :header-rows: 1
+
+   * - region
+     - width (um)
+     - contents
+   * - west strip
+     - about 40
+     - AXI input registers, fill engine and beat assembly, descriptor queue,
+       page list macro with its pins facing east
+   * - low bank column
+     - 33.25
+     - the four low banks, pins facing east
+   * - column channel
+     - about 20
+     - low capture registers, pair select, low write registers
+   * - high bank column
+     - 33.25
+     - the four high banks, pins facing east
+   * - east strip
+     - about 67
+     - high capture registers, the K output pipeline beside the K banks, and
+       beside the V banks the V and rescale output pipelines, the softmax
+       pipeline, the state macro, the context rescale buffers and the score
+       return input
+
+K banks fill the north half of each column and V banks the south half. The
+height of the bank stack decides whether the core is tall enough.
+
+.. list-table:: Height of the core
+   :header-rows: 1
+
+   * - item
+     - um
+   * - four banks of 46.8 um
+     - 187.2
+   * - channel between the K and V halves, for the high write bus
+     - 10
+   * - halos
+     - about 4
+   * - bank stack
+     - about 201
+   * - north band (APB, register handshake, clock and reset entry, scan) and
+       a thin south band
+     - about 41
+   * - core
+     - 241.9
+
+The east strip is the densest region, at about 40%. The softmax pipeline, the
+state macro and the rescale buffers sit there and not in a south band, which
+has no room for them. Each bank's address and write registers hang on the same
+clock leaf as the bank's clock pin, and their hold buffers sit at the register
+outputs before the fan-out.
+
+Pins sit on the edge beside the logic that uses them, and never on a reserved
+track.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``axi_``, ``desc_``
+     - 397
+     - M4, M6
+   * - east
+     - ``k_``, ``v_``, ``rescale_``, ``score_``
+     - 1,250
+     - M4, M6
+   * - north
+     - ``apb_``, ``scan_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - 118
+     - M5, M7
+
+The east edge has 5,040 M4 tracks at the 48 nm pitch, so its 1,250 pins fit
+on M4 alone. The low half of each read stream crosses the high bank column on
+its way east, 512 bits in all, on M6 over the macros (which block M1 to M4).
+That takes about a quarter of the free M6 tracks there.
+
+Power grid
+----------
+
+Standard cells take their supply from M1 and M2 rails. Narrow vertical M5
+straps at a regular pitch join the rails, because the main horizontal straps
+run parallel to the rails and could only reach the rows that lie under them.
+The main straps run on M8 (horizontal) and M9 (vertical), and via stacks join
+M5 to M8 where they cross, off the reserved M6 and M7 tracks. Each bank's M4
+power pins are joined by M5 straps over the macro, with stacks sized for the
+bank's current. Signals route no higher than M7.
+
+.. list-table:: IR budget at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - item
+     - value
+   * - static IR drop limit, each rail
+     - 2%, 12.6 mV
+   * - 64 x 256 bank
+     - 4 mW, 6.35 mA
+   * - 64 x 64 state macro
+     - 1.5 mW
+   * - 256 x 32 page list
+     - 1 mW
+   * - all macros
+     - 34.5 mW, 54.8 mA
+
+The block is one level, so the whole 2% is its own.
+
+Clock tree
+----------
+
+The clock enters at the middle of the north edge. Trunks run on M5 to M7, and
+only the last level into flops, clock gates and macros uses lower layers. The
+macro clock pins hang on the register tree rather than on a tree of their own,
+so that each bank shares its leaf with its address and write registers. Skew
+is held within 80 ps.
+
+Manufacturability rules
+-----------------------
+
+Three rules are built into the flow from the first placement. Their
+parameters are read from the installed kit at build time, and a script of the
+project checks each on the routed database and reports zero violations.
+
+1. Clock trunks (every level except the last one into flops and gates) route
+   on M5 to M7 only.
+2. Every cell with five or more signal pins has one site of padding on each
+   side.
+3. Every fourth M6 and M7 track stays free for chip-level routes that cross the
+   block.
+
+Padding thins the placement exactly in the pin-dense crossbar, and the
+reserved tracks close a quarter of M6 and M7 where the read data crosses. Both
+are counted in the channel widths above.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - setup
+     - met at SS, 0.63 V, 100 C, 1.067 GHz, 30 ps uncertainty
+   * - hold
+     - met at SS and at FF, 8 ps uncertainty
+   * - on-chip variation
+     - 5% derate
+   * - clock skew
+     - 80 ps
+   * - SLVT cells
+     - at most 35% of cells (LVT unrestricted)
+   * - static IR drop
+     - 2% a rail at SS
+   * - page time
+     - at most 140 cycles on the sustained workload of four tiles a page
+       (``bench_page_cycles``)
+   * - read latency
+     - constant, at most 6 cycles from the grant (5 planned)
+   * - fill to readable
+     - at most 5 cycles
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - input (ps)
+     - output (ps)
+     - load (fF)
+   * - west
+     - ``axi_``
+     - 375
+     - 420
+     - 8
+   * - west
+     - ``desc_``
+     - 470
+     - 420
+     - 8
+   * - east
+     - ``k_``, ``v_``, ``rescale_``, ``score_``
+     - 375
+     - 330
+     - 4
+   * - north
+     - ``apb_``
+     - 4,000 of ``pclk``
+     - 4,000 of ``pclk``
+     - 8
+
+Outside drivers are BUFx2_ASAP7_75t_L. Port budgets count from the mean clock
+arrival at the registers, so the tree's insertion delay is not charged to
+them. Every output comes straight from a register placed at its edge and every
+input goes straight into one. The exceptions are the handshake outputs, which
+also pass the AND with the raw reset pin, and a ready or valid input that
+feeds a little logic before its register.
+
+Verification
+------------
+
+The reference model comes first, in ``model/``. Its self-tests compare the
+integer FP32 operations bit for bit with correctly rounded float arithmetic,
+``p(d)`` with 2^d (relative error below 4e-5, monotonic over [-126, 0]), the
+table with a 60-digit computation, and the update with float arithmetic within
+tolerance and exactly on every special case. The block model's tests cover the
+descriptor fields, burst addresses, byte order, tags, context order, error
+marks, wrong tags, masked rows and the page-time formula. They run with
+``python3 -m unittest model.test_kvb_softmax model.test_kvb_model``.
+
+The self-checking testbench is written from the interface by another author
+than the RTL. It has its own SystemVerilog reference of the update, which it
+checks against ``tests/cases/softmax_vectors.hex``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``test=workload``
+     - Sustained workload of four tiles a page at ``S`` = 24. Every beat, tag
+       and rescale row is checked against the reference. It prints
+       ``FIGURE page_cycles`` (at most 140) and gives the activity for power.
+   * - long-latency workload
+     - The same at ``S`` = 64, where the page time must follow
+       ``4H / CONTEXTS``.
+   * - back-pressure
+     - Credits withheld and ``axi_arready`` held low, on every port in turn.
+   * - mixed tiles
+     - Tile counts of 1 to 4, changing from page to page.
+   * - resets
+     - Each reset alone in mid-traffic with reads outstanding, asserting that
+       no valid or ready is high while its reset is low. An access in the
+       first cycle after each reset ends, APB accesses during a core reset
+       and a stray R beat after it.
+   * - AXI errors
+     - SLVERR and DECERR on a K burst and on a V burst, and a wrong
+       ``axi_rlast``.
+   * - wrong tag
+     - Returns with a wrong context, tile or row, and a return with no pass
+       waiting.
+   * - masked rows
+     - ``t`` at minus infinity on a first page and on a later page.
+   * - APB registers
+     - Every register with its reset value, W1C bits, unlisted addresses,
+       and credits reprogrammed before the enable.
+
+Every run also asserts that the 16 rescale rows of a pass precede its first V
+beat. The project's own scripts add a scan shift simulation through every
+chain and a four-state simulation in which no control output is unknown after
+reset. The sign-off command checks the rest (the testbench on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
+both modes at both corners, the layout and IR). The design review table
+(``doc/design_review.rst``) says which finding each run covers and which of
+the runs exist yet.
+
+Protocol models
+---------------
+
+Two small Murphi models check the ring's messages (fill, land, read, return,
+release) and the softmax update pipeline cycle by cycle. Their findings, the
+choices their writer had to make and what the models leave out are in
+``doc/models.rst``. Each counterexample becomes a testbench case.
