@@ -54,6 +54,11 @@ registers and its traffic continue untouched. An access whose setup phase
 falls in the last cycles of the APB reset still completes, because the slave
 decodes ``apb_sel`` and ``apb_enable`` as levels.
 
+Each reset must be held low for at least three ``pclk`` periods (30 ns),
+because the APB side samples the core reset in ``pclk``. A shorter core reset
+can end an APB access with ``apb_slverr`` after its write has landed, or leave
+the access waiting.
+
 After ``rst_n`` rises the core is disabled (``CTRL.ENABLE`` = 0) and
 ``desc_ready`` stays low until software sets the enable bit.
 
@@ -108,9 +113,11 @@ A descriptor describes one page of one KV head: 16 tokens at head dimension
      - ignored
 
 Descriptors are kept in order in the page list, 128 deep. ``desc_ready`` is
-high when the block is enabled, out of reset and the page list has room. It
-may drop for a cycle after each transfer, so a descriptor is taken at most
-every other cycle. The bench must not rely on any other pattern.
+high when the block is enabled, out of reset and the page list has room. The
+page list has a single port, shared by the descriptor writes and the prefetch
+of the head descriptor, so ``desc_ready`` is low for one to four cycles after
+each transfer and a descriptor is taken at most every other cycle. A scheduler
+must not rely on any pattern beyond that.
 
 AXI4 read master (west)
 -----------------------

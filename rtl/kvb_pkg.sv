@@ -34,7 +34,7 @@ package kvb_pkg;
   localparam logic [11:0] REG_CREDITS = 12'h008;
   localparam logic [11:0] REG_AXI_ATTR = 12'h00c;
   localparam logic [11:0] REG_QUEUE = 12'h010;
-  localparam logic [11:0] REG_PAGES = 12'h014;
+  localparam logic [11:0] REG_RETIRED = 12'h014;
   localparam logic [11:0] REG_CONFIG = 12'h018;
   localparam logic [11:0] REG_APB_STATUS = 12'h0fc;
 
