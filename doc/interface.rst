@@ -215,7 +215,9 @@ K and V streams (east)
      - first (beat 0) and last (beat 31) beat of the pass
    * - ``k_error``
      - out
-     - the page's K half had an AXI error response
+     - an R beat of the page's K half that had landed when this beat was
+       read had an AXI error response. Beats land in order, so the last beat
+       of every pass carries the error of the whole half.
    * - ``k_credit``
      - in
      - one credit back in each cycle in which it is high
@@ -421,7 +423,8 @@ nothing.
      - 8 ``IDLE``
      - RO
      - 1
-     - page list and ring empty and no read outstanding
+     - page list and ring empty and no read outstanding. The last beats of
+       a page may still be in the five-cycle read pipeline.
    * - 0x008
      - ``CREDITS``
      - 7:0 ``K``, 15:8 ``V``, 23:16 ``RESCALE``
