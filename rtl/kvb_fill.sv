@@ -238,10 +238,10 @@ module kvb_fill
 
   // Reads win at the banks for at most one cycle and stream beats complete
   // at most every other cycle, so a held beat is always gone by the next.
-  assert property (@(posedge clk) disable iff (reset) complete |-> (~write_request | write_grant))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) complete |-> (~write_request | write_grant))
     else $error("fill write buffer overflow");
 
-  assert property (@(posedge clk) disable iff (reset) burst_accepted |-> (tracker_used < 4'(TRACKER_DEPTH)))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) burst_accepted |-> (tracker_used < 4'(TRACKER_DEPTH)))
     else $error("fill burst tracker overflow");
 
 endmodule

@@ -247,7 +247,7 @@ module kvb_softmax
 
   // Read against write-back: the row read from stage 1 must not be in any later stage
   for (genvar stage = 2; stage <= LATENCY; stage++) begin : gen_row_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(valid[1] && valid[stage] && (address[stage] == address[1])));
   end
 
