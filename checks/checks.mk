@@ -1,0 +1,220 @@
+# Design checks that the sign-off command does not make
+# Included by the top Makefile after tools/tools.mk. Each check prints one
+# summary line, "CHECK name figures PASS|FAIL", and keeps its log in build/checks.
+
+CHECKS_OUT := $(BUILD)/checks
+CHECK_TIMEOUT ?= 3600
+
+# Inputs from the layout
+PLACED_DEF ?= $(SYNTH_OUT)/4_place_detail.def
+FINAL_NETLIST ?= $(SYNTH_OUT)/final.v
+SCAN_CHAINS ?= $(SYNTH_OUT)/scan_chains.txt
+FINAL_SPEF ?=
+
+# Targets of the specification
+SLVT_LIMIT_PCT := 35
+SKEW_LIMIT_PS := 80
+SKEW_CORNERS := ss ff
+UTILIZATION_TOLERANCE_PCT := 1
+
+CHECK_CLOCKS := $(call design," ".join(clock["port"] for clock in d["clocks"]))
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCKS="$(CHECK_CLOCKS)"
+
+.PHONY: checks checks-rtl checks-layout checks-netlist checks-cases \
+  check-reset-rtl check-reset-netlist check-scan check-rules check-slvt check-utilization check-skew \
+  check-rule-clock-layers check-rule-padding check-rule-reserved-tracks \
+  case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed
+
+# $(call run_check,NAME,COMMAND) runs COMMAND with its log in build/checks/NAME.log and prints
+# its summary line. A run that ends in error, runs out of time or prints no summary fails.
+define run_check
+@mkdir -p $(CHECKS_OUT)
+@timeout $(CHECK_TIMEOUT) $(2) < /dev/null > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+summary=$$(grep -a '^CHECK ' $(CHECKS_OUT)/$(1).log | tail -n 1); \
+if [ -z "$$summary" ]; then summary="CHECK $(1) error=no-summary exit=$$status FAIL"; [ $$status -ne 0 ] || status=1; fi; \
+case "$$summary" in *" PASS") [ $$status -eq 0 ] || summary="$${summary% PASS} exit=$$status FAIL";; *) [ $$status -ne 0 ] || status=1;; esac; \
+echo "$$summary"; \
+[ $$status -eq 0 ]
+endef
+
+# $(call expect_failure,NAME,COMMAND,PATTERN) runs a check on a bad input. It passes only when the
+# check fails and its summary line matches the extended regular expression PATTERN.
+define expect_failure
+@mkdir -p $(CHECKS_OUT)/cases
+@timeout $(CHECK_TIMEOUT) $(2) < /dev/null > $(CHECKS_OUT)/cases/$(1).log 2>&1; status=$$?; \
+summary=$$(grep -a '^CHECK ' $(CHECKS_OUT)/cases/$(1).log | tail -n 1); \
+if [ $$status -ne 0 ] && echo "$$summary" | grep -qE ' FAIL$$' && echo "$$summary" | grep -qE '$(3)'; then \
+  echo "CASE $(1) failed as it must: $$summary"; \
+else \
+  echo "CASE $(1) did not fail matching '$(3)' (exit $$status): $$summary"; exit 1; \
+fi
+endef
+
+checks: checks-rtl checks-layout checks-netlist
+checks-rtl: check-reset-rtl
+checks-layout: check-rules check-slvt check-utilization check-skew
+checks-netlist: check-reset-netlist check-scan
+
+# Cell models for simulation: the kit ships one threshold flavour, and the
+# netlist uses three, so each model file is copied once for every flavour.
+CELL_FLAVOURS := R L SL
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS = $(foreach file,$(KIT_CELL_MODELS),$(foreach flavour,$(CELL_FLAVOURS),\
+  $(CHECKS_OUT)/cells/$(basename $(notdir $(file)))_$(flavour).v))
+
+$(CHECKS_OUT)/cells/cells.stamp: $(KIT_CELL_MODELS)
+	@[ -n "$(KIT_CELL_MODELS)" ] || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for file in $(KIT_CELL_MODELS); do \
+	  for flavour in $(CELL_FLAVOURS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	@touch $@
+
+# Four-state reset, on the RTL and on the final netlist
+RESET_HARNESS := checks/kvb_shell.sv checks/reset_x_tb.sv
+SCAN_HARNESS := checks/kvb_shell.sv checks/scan_shift_tb.sv
+
+check-reset-rtl: $(CHECKS_OUT)/cells/cells.stamp
+	$(call run_check,reset_x_rtl,$(call check_sim,reset_x_tb,$(CELL_MODELS) $(SIM_MODELS) $(RTL_FILES) $(RESET_HARNESS)))
+
+check-reset-netlist: $(CHECKS_OUT)/cells/cells.stamp
+	$(call run_check,reset_x_netlist,$(call check_gate_sim,reset_x_tb,$(CELL_MODELS) $(SIM_MODELS) $(FINAL_NETLIST) $(RESET_HARNESS)))
+
+# Scan shift through every chain of the final netlist
+SCAN_FLOPS = grep -cE '^\s*SDF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1)
+
+check-scan: $(CHECKS_OUT)/cells/cells.stamp
+	$(call run_check,scan_shift,$(call check_gate_sim,scan_shift_tb,$(CELL_MODELS) $(SIM_MODELS) $(FINAL_NETLIST) \
+	  $(SCAN_HARNESS) +chains=$(SCAN_CHAINS) +flops=$$($(call SCAN_FLOPS,$(FINAL_NETLIST)))))
+
+# Manufacturability rules on the routed database
+check-rules: check-rule-clock-layers check-rule-padding check-rule-reserved-tracks
+
+check-rule-clock-layers:
+	$(call run_check,rule_clock_layers,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(call openroad_script,checks/rule_clock_layers.tcl))
+
+check-rule-padding:
+	$(call run_check,rule_padding,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(call openroad_script,checks/rule_padding.tcl))
+
+check-rule-reserved-tracks:
+	$(call run_check,rule_reserved_tracks,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(call openroad_script,checks/rule_reserved_tracks.tcl))
+
+# Threshold mix, utilization at the start and skew
+check-slvt:
+	$(call run_check,slvt_share,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  $(call openroad_script,checks/slvt_share.tcl))
+
+check-utilization:
+	$(call run_check,utilization,env $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
+	  $(call openroad_script,checks/utilization.tcl))
+
+check-skew: $(addprefix check-skew-,$(SKEW_CORNERS))
+
+check-skew-%:
+	$(call run_check,clock_skew_$*,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$* \
+	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CHECKS_OUT)/clock_skew_$*.tsv $(call openroad_script,checks/clock_skew.tcl))
+
+# Bad inputs: every check must fail on its own, made here from the project's files
+CASES_OUT := $(CHECKS_OUT)/cases
+
+checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed
+
+# A copy of the RTL in which axi_arvalid loses its reset
+case-reset: $(CHECKS_OUT)/cells/cells.stamp
+	@mkdir -p $(CASES_OUT)/reset
+	@sed '/if (reset) begin/,/end else begin/{/axi_arvalid_q <= 1.b0;/d}' rtl/kvb_fill.sv > $(CASES_OUT)/reset/kvb_fill.sv
+	@! cmp -s rtl/kvb_fill.sv $(CASES_OUT)/reset/kvb_fill.sv || { echo "CASE reset_x: the edit no longer applies"; exit 1; }
+	$(call expect_failure,reset_x,$(call check_sim,reset_x_tb,$(CELL_MODELS) $(SIM_MODELS) \
+	  $(patsubst rtl/kvb_fill.sv,$(CASES_OUT)/reset/kvb_fill.sv,$(RTL_FILES)) $(RESET_HARNESS)),unknown=[1-9])
+
+# A netlist synthesized from RTL whose softmax clock gate lacks the reset in its
+# enable. The RTL run cannot show this one, because a rising edge from an
+# unknown clock still clocks an RTL flop, so the netlist is checked.
+GATE_CASE := $(CASES_OUT)/reset_gate
+
+case-reset-gate: $(CHECKS_OUT)/cells/cells.stamp
+	@mkdir -p $(GATE_CASE)
+	@sed 's/ || reset),$$/),/' rtl/kvb_softmax.sv > $(GATE_CASE)/kvb_softmax.sv
+	@! cmp -s rtl/kvb_softmax.sv $(GATE_CASE)/kvb_softmax.sv || { echo "CASE reset_x_gate: the edit no longer applies"; exit 1; }
+	@$(MAKE) --no-print-directory synth SYNTH_OUT=$(GATE_CASE)/synth LOGS=$(GATE_CASE) \
+	  RTL_FILES="$(patsubst rtl/kvb_softmax.sv,$(GATE_CASE)/kvb_softmax.sv,$(RTL_FILES))" > $(GATE_CASE)/make.log 2>&1 \
+	  || { tail -n 20 $(GATE_CASE)/make.log; exit 1; }
+	$(call expect_failure,reset_x_gate,$(call check_gate_sim,reset_x_tb,$(CELL_MODELS) $(SIM_MODELS) \
+	  $(GATE_CASE)/synth/synth.v $(RESET_HARNESS)),unknown=[1-9])
+
+# The synthesized netlist with every cell moved to SLVT
+case-slvt:
+	@[ -f $(SYNTH_OUT)/synth.v ] || { echo "CASE slvt_share needs $(SYNTH_OUT)/synth.v from make synth"; exit 1; }
+	@mkdir -p $(CASES_OUT)/slvt
+	@sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(SYNTH_OUT)/synth.v > $(CASES_OUT)/slvt/synth_slvt.v
+	$(call expect_failure,slvt_share,env $(CHECK_ENV) CHECK_NETLIST=$(CASES_OUT)/slvt/synth_slvt.v \
+	  CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(call openroad_script,checks/slvt_share.tcl),pct=100\.0 )
+
+# Scan netlists stitched from the synthesized one: good.v must pass, bad.v
+# (chain 3 cut, chain 5 inverted) must fail on exactly those two chains
+case-scan: $(CHECKS_OUT)/cells/cells.stamp
+	@[ -f $(SYNTH_OUT)/synth.v ] || { echo "CASE scan_shift needs $(SYNTH_OUT)/synth.v from make synth"; exit 1; }
+	@mkdir -p $(CASES_OUT)/scan
+	@env $(CHECK_ENV) CASE_DIR=$(CASES_OUT)/scan NETLIST=$(SYNTH_OUT)/synth.v \
+	  $(call openroad_script,tests/cases/scan_chains/stitch.tcl) > $(CASES_OUT)/scan/stitch.log 2>&1 \
+	  || { tail -n 20 $(CASES_OUT)/scan/stitch.log; exit 1; }
+	$(call run_check,cases/scan_shift_good,$(call check_gate_sim,scan_shift_tb,$(CELL_MODELS) $(SIM_MODELS) \
+	  $(CASES_OUT)/scan/good.v $(SCAN_HARNESS) +chains=$(CASES_OUT)/scan/chains.txt \
+	  +flops=$$($(call SCAN_FLOPS,$(CASES_OUT)/scan/good.v))))
+	$(call expect_failure,scan_shift,$(call check_gate_sim,scan_shift_tb,$(CELL_MODELS) $(SIM_MODELS) \
+	  $(CASES_OUT)/scan/bad.v $(SCAN_HARNESS) +chains=$(CASES_OUT)/scan/chains.txt \
+	  +flops=$$($(call SCAN_FLOPS,$(CASES_OUT)/scan/bad.v))),errors=2 )
+
+# A small routed layout with the flow's rules, which must pass the rule checks,
+# and one without them, with its clock on M2 to M4 and one flop clocked
+# through eight more buffers
+SMALL_GOOD := $(CASES_OUT)/small_good/small.def
+SMALL_BAD := $(CASES_OUT)/small_bad/small.def
+
+$(SMALL_GOOD) $(SMALL_BAD): tests/cases/small_layout/layout.tcl flow/rules.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@env $(CHECK_ENV) CASE_DIR=$(@D) \
+	  $(if $(findstring small_good,$@),RULES=1 DELAY_CHAIN=0 CLOCK_LAYERS=,RULES=0 DELAY_CHAIN=8 CLOCK_LAYERS=M2-M4) \
+	  $(call openroad_script,tests/cases/small_layout/layout.tcl) > $(@D)/layout.log 2>&1 \
+	  || { tail -n 20 $(@D)/layout.log; exit 1; }
+
+case-small-layout: $(SMALL_GOOD) $(SMALL_BAD)
+	$(call run_check,cases/rule_clock_layers_good,env $(CHECK_ENV) CHECK_CLOCKS=clk CHECK_DEF=$(SMALL_GOOD) \
+	  $(call openroad_script,checks/rule_clock_layers.tcl))
+	$(call expect_failure,rule_clock_layers,env $(CHECK_ENV) CHECK_CLOCKS=clk CHECK_DEF=$(SMALL_BAD) \
+	  $(call openroad_script,checks/rule_clock_layers.tcl),violations=[1-9])
+	$(call run_check,cases/rule_reserved_tracks_good,env $(CHECK_ENV) CHECK_DEF=$(SMALL_GOOD) \
+	  $(call openroad_script,checks/rule_reserved_tracks.tcl))
+	$(call run_check,cases/rule_padding_good,env $(CHECK_ENV) CHECK_DEF=$(SMALL_GOOD) \
+	  $(call openroad_script,checks/rule_padding.tcl))
+	$(call expect_failure,rule_padding_small,env $(CHECK_ENV) CHECK_DEF=$(SMALL_BAD) \
+	  $(call openroad_script,checks/rule_padding.tcl),violations=[1-9])
+	$(call run_check,cases/clock_skew_good,env $(CHECK_ENV) CHECK_CLOCKS=clk CHECK_DEF=$(SMALL_GOOD) CHECK_CORNER=ss \
+	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CASES_OUT)/small_good/clock_skew_ss.tsv \
+	  $(call openroad_script,checks/clock_skew.tcl))
+	$(call expect_failure,clock_skew,env $(CHECK_ENV) CHECK_CLOCKS=clk CHECK_DEF=$(SMALL_BAD) CHECK_CORNER=ss \
+	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CASES_OUT)/small_bad/clock_skew_ss.tsv \
+	  $(call openroad_script,checks/clock_skew.tcl),skew_ps=)
+	$(call expect_failure,utilization,env $(CHECK_ENV) CHECK_DEF=$(SMALL_BAD) \
+	  CHECK_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) $(call openroad_script,checks/utilization.tcl),pct=)
+
+# Copies of the placed design: five cells moved against padded neighbours, and
+# a wire, a strap and a pin on reserved tracks. The padding case counts on a
+# placed design that keeps the rule, and the track case on one without wires.
+case-placed:
+	@mkdir -p $(CASES_OUT)/padding $(CASES_OUT)/reserved
+	@env $(CHECK_ENV) CASE_DIR=$(CASES_OUT)/padding SOURCE_DEF=$(PLACED_DEF) \
+	  $(call openroad_script,tests/cases/padding/move_neighbours.tcl) > $(CASES_OUT)/padding/case.log 2>&1 \
+	  || { tail -n 20 $(CASES_OUT)/padding/case.log; exit 1; }
+	$(call expect_failure,rule_padding,env $(CHECK_ENV) CHECK_DEF=$(CASES_OUT)/padding/padding_bad.def \
+	  $(call openroad_script,checks/rule_padding.tcl),violations=5 )
+	@env $(CHECK_ENV) CASE_DIR=$(CASES_OUT)/reserved SOURCE_DEF=$(PLACED_DEF) \
+	  $(call openroad_script,tests/cases/reserved_tracks/add_violations.tcl) > $(CASES_OUT)/reserved/case.log 2>&1 \
+	  || { tail -n 20 $(CASES_OUT)/reserved/case.log; exit 1; }
+	$(call expect_failure,rule_reserved_tracks,env $(CHECK_ENV) CHECK_DEF=$(CASES_OUT)/reserved/reserved_bad.def \
+	  $(call openroad_script,checks/rule_reserved_tracks.tcl),signal_wires=1 pins=1 supply_wires=[1-9])
+
+clean::
+	rm -rf $(CHECKS_OUT)
