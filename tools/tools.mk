@@ -1,0 +1,58 @@
+# Team tools and their command lines
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOOL_THREADS ?= 8
+
+# Slow-corner libraries that synthesis reads, macros last
+SYNTH_LIBS = $(foreach vt,LVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Versions, for content stamps and tools/README.rst
+TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version; }
+
+# Technology and cell views for the wire estimate
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Synthesis: $(call synth_run,OUT,EXTRA) with EXTRA such as contexts=6
+synth_run = $(SYNTH) tools/synth.tcl out=$(1) threads=$(TOOL_THREADS) rc=$(PLATFORM_DIR)/setRC.tcl \
+  $(foreach lib,$(SYNTH_LIBS),lib=$(lib)) $(foreach lef,$(SYNTH_LEFS),lef=$(lef)) $(2) $(RTL_FILES)
+
+# Cell counts of a netlist
+synth_counts = $(SYNTH) counts --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -o $(2) $(1)
+
+# Lint of the RTL as hand-written SystemVerilog; the macro models and the kit cells' ports are trusted
+LINT_RUN = $(SYNTH) lint --rules chip --portable --top $(TOP) --empty-blackboxes \
+  $(foreach file,$(SIM_MODELS),--ours $(file)) $(RTL_FILES)
+
+# Testbench runs: $(call bench_run,PLUSARGS)
+bench_run = $(SIM) sim --top $(BENCH_TOP) --seed 1 --threads 4 $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(1)
+
+# Equivalence of a netlist with the RTL
+# equiv_ref writes the reference as its own help gives it; equiv_job fills tools/equiv.yaml.
+# With scan in the netlist, REMOVED names scan_out and HELD sets scan_en to 0.
+equiv_ref = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+  $(foreach port,$(REMOVED),--remove-port $(port)) --findings $(2).found -o $(2) $(1) $(RTL_FILES)
+equiv_job = sed -e 's|@NETLIST@|$(1)|' -e 's|@STAGES@|$(2)|' -e 's|@TOP@|$(TOP)|' \
+  -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@HELD@|$(HELD)|' \
+  -e 's|@THREADS@|$(TOOL_THREADS)|' tools/equiv.yaml
+EQUIV_RUN = $(EQUIV) --config job.yaml
+
+comma := ,
+space := $(subst ,, )
+
+# Own checks: OpenROAD scripts and the simulator's four-state runs
+openroad_script = $(OPENROAD) -exit -no_init -threads 4 $(1)
+check_sim = $(SIM) sim --top $(1) --seed 1 --threads 4 $(2)
+check_gate_sim = $(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify $(2)
