@@ -1,0 +1,157 @@
+# Rundu-KVB constraints in ps and fF; KVB_MODE picks func (the default) or shift
+
+if {[info exists ::env(KVB_MODE)]} {
+    set mode $::env(KVB_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "KVB_MODE is $mode, expected func or shift"
+}
+
+# Budgets by mode
+if {$mode eq "func"} {
+    set clk_period 937
+    set pclk_period 10000
+    set axi_in 375
+    set axi_out 420
+    set desc_in 470
+    set desc_out 420
+    set east_in 375
+    set east_out 330
+    set east_load 4
+} else {
+    set clk_period 10000
+    set pclk_period 10000
+    set axi_in 4000
+    set axi_out 4000
+    set desc_in 4000
+    set desc_out 4000
+    set east_in 4000
+    set east_out 4000
+    set east_load 8
+}
+set apb_in 4000
+set apb_out 4000
+set scan_in 4000
+set scan_out 4000
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+if {$mode eq "func"} {
+    # Scan is off in func: the scan muxes select functional data and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Loads and drivers
+proc inputs {patterns} {
+    get_ports -quiet -filter "direction == input" $patterns
+}
+proc outputs {patterns} {
+    get_ports -quiet -filter "direction == output" $patterns
+}
+set_load 8 [all_outputs]
+set_load $east_load [outputs {k_* v_* rescale_* score_*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM macros
+set macros [get_lib_cells -quiet {*/fakeram7_64x256 */fakeregfile_64x64 */fakeram7_256x32}]
+if {[llength $macros]} {
+    # The macros have a typical view only, so their delays and setup checks carry twice the cells' derate.
+    set_timing_derate -early 0.90 -cell_delay $macros
+    set_timing_derate -late 1.10 -cell_delay $macros
+    set_timing_derate -late 1.10 -cell_check $macros
+}
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# West: AXI read master
+set_input_delay {*}$core -min 0 [inputs axi_*]
+set_input_delay {*}$core -max $axi_in [inputs axi_*]
+set_output_delay {*}$core -min 0 [outputs axi_*]
+set_output_delay {*}$core -max $axi_out [outputs axi_*]
+
+# West: descriptors
+set_input_delay {*}$core -min 0 [inputs desc_*]
+set_input_delay {*}$core -max $desc_in [inputs desc_*]
+set_output_delay {*}$core -min 0 [outputs desc_*]
+set_output_delay {*}$core -max $desc_out [outputs desc_*]
+
+# East: K, V and rescale streams, score return
+set_input_delay {*}$core -min 0 [inputs {k_* v_* rescale_* score_*}]
+set_input_delay {*}$core -max $east_in [inputs {k_* v_* rescale_* score_*}]
+set_output_delay {*}$core -min 0 [outputs {k_* v_* rescale_* score_*}]
+set_output_delay {*}$core -max $east_out [outputs {k_* v_* rescale_* score_*}]
+
+# North: APB
+set_input_delay {*}$apb -min 0 [inputs apb_*]
+set_input_delay {*}$apb -max $apb_in [inputs apb_*]
+set_output_delay {*}$apb -min 0 [outputs apb_*]
+set_output_delay {*}$apb -max $apb_out [outputs apb_*]
+
+# North: scan
+# The chains are stitched in layout, and until then the scan ports reach nothing that an exception could name.
+set stitched [llength [get_fanout -from [get_ports scan_in*] -endpoints_only]]
+if {$mode eq "func" && $stitched} {
+    # In func scan_in reaches only the scan pins of each chain's first flop, which scan_en = 0 deselects.
+    set_false_path -from [get_ports scan_in*]
+    # In func scan_out shows the last flop of each chain, which nothing outside samples.
+    set_false_path -to [get_ports scan_out*]
+} elseif {$mode eq "shift"} {
+    # Layout picks which chain holds the pclk flops, so every scan port is timed against both clocks.
+    set_input_delay {*}$core -min 0 [inputs scan_*]
+    set_input_delay {*}$core -max $scan_in [inputs scan_*]
+    set_input_delay {*}$apb -min 0 -add_delay [inputs scan_*]
+    set_input_delay {*}$apb -max $scan_in -add_delay [inputs scan_*]
+    set_output_delay {*}$core -min 0 [outputs scan_*]
+    set_output_delay {*}$core -max $scan_out [outputs scan_*]
+    set_output_delay {*}$apb -min 0 -add_delay [outputs scan_*]
+    set_output_delay {*}$apb -max $scan_out -add_delay [outputs scan_*]
+}
+
+# Clock crossings
+set crossing_bound [expr {min($clk_period, $pclk_period)}]
+# clk and pclk are asynchronous. The APB request and acknowledge pass two-flop synchronizers, and the
+# address, write data and read data they qualify are held until the far side answers. Bounding every
+# crossing path to one period of the faster clock keeps that data settled a full destination cycle
+# before the synchronized handshake enables its capture, and leaves the first stages a cycle to resolve.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
+# Same bound from pclk to clk; see above.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
+# A crossing has no hold relation between the two clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# No hold relation from pclk to clk either.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Resets
+# rst_n is asynchronous at the pin and enters two-flop synchronizers in clk and in pclk. The same bound as
+# the crossings lets a release reach the first stages within one cycle of the faster clock.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound
+# The pin has no hold relation to either clock.
+set_false_path -hold -from [get_ports rst_n]
+# presetn enters its own synchronizer in pclk, bounded as rst_n.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] $crossing_bound
+# No hold relation for presetn.
+set_false_path -hold -from [get_ports presetn]
+
+# Handshake outputs gated by the raw resets
+# Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the
+# logic behind it is in reset. The bound is one clock period and includes the port's output budget, so a reset
+# that asserts a full cycle before an edge is seen by the peer at that edge.
+set_max_delay -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}] $clk_period
+# As above for the APB slave in pclk.
+set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period

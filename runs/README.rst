@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack and area from synthesis are
+gatesyn's own figures at SS with ideal clocks and wires estimated from fan-out, before any repair, so
+they only rank netlists. Hold, overflow and DRC need a layout and are left empty until one exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `synth-contexts <synth-contexts.rst>`_, ``CONTEXTS`` = 8
+     - 2026-12-19
+     - ede3aaf
+     - synthesis
+     - -22.5
+     - -76.4
+     -
+     -
+     -
+     - 21,257.1
+   * - `early-synth <early-synth.rst>`_, ``CONTEXTS`` = 4
+     - 2026-12-19
+     - ede3aaf
+     - early sign-off of the synthesized netlist
+     - -65.9
+     - -3,136.1
+     -
+     -
+     -
+     - 18,989.8
