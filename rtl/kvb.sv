@@ -1,7 +1,7 @@
 module kvb
   import kvb_pkg::*;
 #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 8
 ) (
   // Clocks and resets
   input  logic         clk,
@@ -114,6 +114,7 @@ module kvb
 
   // Descriptors and fill
   logic                                desc_ready_q;
+  logic                                desc_ready_port;
   logic                                head_valid;
   logic [63:0]                         head_descriptor;
   logic                                pop;
@@ -284,6 +285,7 @@ module kvb
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),
     .desc_ready_q    (desc_ready_q),
+    .desc_ready_port (desc_ready_port),
     .head_valid      (head_valid),
     .head_descriptor (head_descriptor),
     .pop             (pop),
@@ -466,7 +468,7 @@ module kvb
     .reset                (core_reset),
     .enable               (enable),
     .score_valid          (score_valid),
-    .score_ready          (score_ready),
+    .score_ready          (score_ready_q),
     .score_data           (score_data),
     .k_first_beat         (k_valid_q && k_first),
     .context_tile         (context_tile),
@@ -593,7 +595,7 @@ module kvb
   // reaches the registers two or three edges late.
   assign axi_arvalid = axi_arvalid_q && rst_n;
   assign axi_rready = axi_rready_q && rst_n;
-  assign desc_ready = desc_ready_q && rst_n;
+  assign desc_ready = desc_ready_port && rst_n;
   assign score_ready = score_ready_q && rst_n;
   assign k_valid = k_valid_q && rst_n;
   assign v_valid = v_valid_q && rst_n;

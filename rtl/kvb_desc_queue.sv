@@ -11,6 +11,7 @@ module kvb_desc_queue (
   input  logic        desc_valid,
   input  logic [63:0] desc_data,
   output logic        desc_ready_q,
+  output logic        desc_ready_port,
   output logic        head_valid,
   output logic [63:0] head_descriptor,
   input  logic        pop,
@@ -113,6 +114,7 @@ module kvb_desc_queue (
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_ready_q <= 1'b0;
+      desc_ready_port <= 1'b0;
       input_valid <= 1'b0;
       input_word <= 1'b0;
       write_pointer <= 8'd0;
@@ -126,6 +128,8 @@ module kvb_desc_queue (
       read_return <= 1'b0;
     end else begin
       desc_ready_q <= enable & room & ~read_wanted_next & ~take;
+      // Copy for the port alone, so the edge register drives one pin
+      desc_ready_port <= enable & room & ~read_wanted_next & ~take;
       write_pointer <= write_pointer_next;
       read_pointer <= read_pointer_next;
       fetch_state <= fetch_state_next;
