@@ -226,14 +226,14 @@ the first return.
      - ``S``
    * - the other 15 returns
      - 15
-   * - update pipeline ``P``
-     - 12
+   * - return register and update pipeline ``P``
+     - 1 + 14
    * - last rescale row sent, V pass eligible
      - 1
    * - V pass
      - 32
    * - total ``H``
-     - 97 + ``S``
+     - 100 + ``S``
 
 Each page needs one pass per tile, and ``CONTEXTS`` passes are in flight at
 once. The steady page time with four tiles a page is therefore the larger of
@@ -278,13 +278,18 @@ the fill port's 128 cycles and ``4H / CONTEXTS``.
      - 128
      - 128 to 129
 
-With four contexts the fill port sets the pace while ``H`` is at most 128.
-The interface bounds ``S`` at 28 cycles, which keeps ``H`` at 125 and leaves
-three cycles for an update pipeline longer than planned (up to ``P`` = 15).
-The testbench models ``S`` = 24, where the page time is 128 cycles against
-the target of 140. At ``S`` = 64 the same block needs 161 cycles a page, and a
-second workload run at that latency checks that the page time follows
-``4H / CONTEXTS``.
+The plan counted 12 update stages and a hold time of 97 + ``S``. The RTL has
+14 stages and registers each return once before the pipeline, so ``H`` is
+100 + ``S``, and the table above, made with the planned figure, is three cycles
+optimistic where ``4H / CONTEXTS`` sets the pace.
+
+With four contexts the fill port sets the pace while ``H`` is at most 128, so
+``S`` may be at most 28. With the chosen eight contexts it sets the pace up
+to ``H`` = 256, so ``S`` may be up to 156. The interface asks for 28, which
+holds for any ``CONTEXTS`` from 4 up. The testbench models ``S`` = 24, where
+the page time is 128 cycles against the target of 140. A second workload run
+at a latency long enough to make ``4H / CONTEXTS`` the larger term checks that
+the page time follows it.
 
 ``CONTEXTS`` is the main size parameter. Each context adds its state and a
 rescale buffer of 16 rows of 96 bits. Of the values from 2 to 8, only 4 to 8
@@ -292,7 +297,9 @@ meet 140 cycles a page at ``S`` = 24 (3 gives 161 and 2 gives 242). Among
 those, ``CONTEXTS`` is the value whose cell count at the first synthesis comes
 nearest 50,000, and never a lower one. Contexts are never added to reach a
 size. The first synthesis record in runs/ gives the cell count at each
-candidate and the page time at the chosen one. The planned value is 4.
+candidate and the page time at the chosen one. The plan expected 4. The
+first synthesis gave 35,238 cells at 4 and 44,586 at 8, none reaching 50,000,
+so ``CONTEXTS`` is 8.
 
 Online softmax
 --------------
