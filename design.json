@@ -58,10 +58,20 @@
       "tb/kvb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/softmax_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slow_score",
+      "+test=backpressure +seed=3",
+      "+test=tiles +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=6",
+      "+test=errors +seed=7",
+      "+test=softmax +seed=8",
+      "+test=registers +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@ the softmax state pipeline (not the state macro's contents), all core
 registers and all credit counters. Reads outstanding on AXI are forgotten: the
 AXI slave is reset with the same ``rst_n``, as AXI requires. The APB slave
 keeps running, and an APB access to any register but ``APB_STATUS`` during a
-core reset ends at once with ``apb_slverr`` = 1 and ``apb_rdata`` = 0. An
+core reset ends after exactly one wait state (``apb_ready`` high in the second
+access cycle) with ``apb_slverr`` = 1 and ``apb_rdata`` = 0. An
 access that was under way when the core reset asserted ends the same way and
 is never repeated after the reset.
 
@@ -484,7 +485,8 @@ Where requests meet
    * - ``desc_valid`` in the first cycle after ``rst_n`` rises
      - not taken: ``desc_ready`` is low until ``ENABLE`` is set.
    * - APB access during a core reset
-     - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0, whatever the address
+     - ends after one wait state with ``apb_slverr`` = 1 and ``apb_rdata`` = 0,
+       whatever the address
        (``APB_STATUS`` aside).
    * - APB access cut by a core reset
      - ends with ``apb_slverr`` = 1; the write may or may not have reached the
