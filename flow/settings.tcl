@@ -1,0 +1,137 @@
+# Layout settings for kvb, by stage
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and files
+set design kvb
+set results_dir [setting_from_env RESULTS_DIR build/kvb]
+set netlist [setting_from_env NETLIST $results_dir/synth.v]
+set sdc_file [setting_from_env SDC_FILE $results_dir/synth.sdc]
+set threads [setting_from_env THREADS 8]
+
+# Kit
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set bank_master fakeram7_64x256
+set state_master fakeregfile_64x64
+set page_list_master fakeram7_256x32
+set macro_masters [list $bank_master $state_master $page_list_master]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+proc read_kit_lefs {} {
+  global tech_lef cell_lefs macro_masters platform_dir
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+# Track positions across a layer's preferred direction
+proc preferred_tracks {layer} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [lsort -integer -unique [$grid getGridY]]
+  }
+  return [lsort -integer -unique [$grid getGridX]]
+}
+
+# Liberty by corner, of the flavours that synthesis maps to. The macros have
+# one view, read in both corners.
+set corners {ss ff}
+set corner_tags {ss SS ff FF}
+set liberty_vts {LVT SLVT}
+proc corner_libraries {corner} {
+  global platform_dir liberty_vts corner_tags macro_masters
+  set tag [dict get $corner_tags $corner]
+  set lib_dir $platform_dir/lib/NLDM
+  set files {}
+  foreach vt $liberty_vts {
+    foreach family {AO_ OA_ SIMPLE_} {
+      lappend files $lib_dir/asap7sc7p5t_${family}${vt}_${tag}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+# Cells that repair and resizing may not choose
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Floorplan
+set target_utilization 0.46
+set core_aspect 1.25
+# Margins of whole sites and rows, in the ratio 1.25, so that the die keeps the core's aspect
+set core_margin_sites 40
+set core_margin_rows 10
+set macro_halo 2.0
+set west_strip 28.0
+set column_channel 20.0
+set half_channel 10.0
+set south_band 4.0
+set north_band_min 20.0
+set state_macro_gap 20.0
+# Bank wrappers by generate index. Banks 0 to 3 hold K and 4 to 7 V, and even banks are the low halves.
+set bank_path_pattern {g_bank\[([0-9]+)\]}
+
+# Pins
+set pin_layers {west {M4 M6} east {M4 M6} north {M5 M7}}
+set pin_length 0.24
+set pin_groups {
+  west  {desc_* axi_ar* axi_r*}
+  east  {k_* v_* rescale_* score_*}
+  north {apb_* pclk presetn clk rst_n scan_en}
+}
+
+# Power grid
+set supply_voltage 0.63
+set rail_width 0.018
+set strap5_width 0.12
+set strap5_pitch 5.12
+set macro_strap5_pitch 1.024
+set strap8_width 1.6
+set strap8_pitch 5.12
+set strap9_width 1.6
+set strap9_pitch 10.24
+set stack_cuts 2
+set cut_pitch_v6 0.078
+set cut_pitch_v8 0.114
+# Neither M8 nor M9 has a resistance in the kit, so the extraction rules' values are given
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Manufacturability rules
+set signal_layers {M2 M7}
+set clock_trunk_layers {M5 M7}
+set reserved_layers {M6 M7}
+set reserved_every 4
+set padding_min_signal_pins 5
+set padding_sites 1
+
+# Scan
+set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded_pattern {*first_stage*}
+
+# Placement
+set place_density 0.55
+set setup_uncertainty 0.030
+set hold_uncertainty 0.008
+set derate 0.05
