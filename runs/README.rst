@@ -38,3 +38,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      -
      - 18,989.8
+   * - `place-contexts8 <place-contexts8.rst>`_, ``CONTEXTS`` = 8
+     - 2026-12-19
+     - 8122a5e
+     - detailed placement, ideal clocks
+     - +17.6
+     - 0
+     - -14.6 (FF)
+     -
+     -
+     - 23,838
