@@ -40,14 +40,19 @@ LINT_RUN = $(SYNTH) lint --rules chip --portable --top $(TOP) --empty-blackboxes
 bench_run = $(SIM) sim --top $(BENCH_TOP) --seed 1 --threads 4 $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(1)
 
 # Equivalence of a netlist with the RTL
-# equiv_ref writes the reference as its own help gives it; equiv_job fills tools/equiv.yaml.
-# With scan in the netlist, REMOVED names scan_out and HELD sets scan_en to 0.
+# $(call equiv_ref,OPTIONS,OUT,REMOVED) writes the reference as the synthesizer's own help gives it, without the
+# ports in REMOVED, and $(call equiv_job,NETLIST,STAGES,HELD) fills tools/equiv.yaml.
 equiv_ref = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-  $(foreach port,$(REMOVED),--remove-port $(port)) --findings $(2).found -o $(2) $(1) $(RTL_FILES)
+  $(foreach port,$(3),--remove-port $(port)) --findings $(2).found -o $(2) $(1) $(RTL_FILES)
 equiv_job = sed -e 's|@NETLIST@|$(1)|' -e 's|@STAGES@|$(2)|' -e 's|@TOP@|$(TOP)|' \
-  -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@HELD@|$(HELD)|' \
+  -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@HELD@|$(3)|' \
   -e 's|@THREADS@|$(TOOL_THREADS)|' tools/equiv.yaml
 EQUIV_RUN = $(EQUIV) --config job.yaml
+
+# Scan in a netlist: scan_en held at 0, and scan_out taken off the reference and off a copy of the netlist
+SCAN_HELD = constants: {scan_en: 0}
+SCAN_OUTPUTS = scan_out
+strip_ports = tclsh tools/strip_ports.tcl $(1) $(2) $(3)
 
 comma := ,
 space := $(subst ,, )
