@@ -34,7 +34,8 @@ EARLY_INPUT ?= $(SYNTH_OUT)/synth.v
 FINAL_DEF ?= $(SYNTH_OUT)/final.def
 FINAL_GDS ?= $(SYNTH_OUT)/final.gds
 
-.PHONY: synth bench lint equiv signoff-ci signoff model clean FORCE
+.PHONY: synth bench lint equiv equiv-placed case-equiv-placed equiv-placed-case signoff-landing signoff-ci \
+  early-placed model-test ci signoff model clean FORCE
 
 # Content stamps
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' content, the settings or the
@@ -62,20 +63,55 @@ $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/synth.sha
 	@$(call synth_counts,$@,$(SYNTH_OUT)/synth_counts.txt) >> $(SYNTH_LOG) 2>&1
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SYNTH_OUT)/synth_results.txt
 
-# Equivalence of the synthesized netlist with the RTL
-# The checker refuses paths through links and inputs in its working folder, so it runs in the real
-# folder behind build/ with its inputs one level down.
-EQUIV_DIR = $(shell readlink -f $(BUILD))/equiv/synth
+# Equivalence with the RTL
+# $(call equiv_check,NETLIST,NAME,REMOVED,HELD) proves NETLIST equal to the RTL in $(EQUIV_ROOT)/NAME. The ports
+# in REMOVED are taken off the reference and off a copy of the netlist, and HELD lists the inputs held constant.
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real folder
+# behind build/ with its inputs one level down.
+EQUIV_ROOT = $(shell readlink -f $(BUILD))/equiv
+
+define equiv_check
+@echo "equivalence of $(1) with the RTL, log in $(LOGS)/equiv_$(2).log"
+@rm -rf $(EQUIV_ROOT)/$(2)
+@mkdir -p $(EQUIV_ROOT)/$(2)/in $(LOGS)
+@$(if $(3),$(call strip_ports,$(1),$(EQUIV_ROOT)/$(2)/in/netlist.v,$(3)),cp $(1) $(EQUIV_ROOT)/$(2)/in/netlist.v)
+@cp -r $(SYNTH_OUT)/stages $(EQUIV_ROOT)/$(2)/in/stages
+@$(call equiv_ref,$(if $(CONTEXTS),-G CONTEXTS=$(CONTEXTS)),$(EQUIV_ROOT)/$(2)/in/ref.v,$(3)) \
+  > $(LOGS)/equiv_$(2)_ref.log 2>&1 || { tail -n 30 $(LOGS)/equiv_$(2)_ref.log; exit 1; }
+@$(call equiv_job,netlist.v,stages,$(4)) > $(EQUIV_ROOT)/$(2)/job.yaml
+@cd $(EQUIV_ROOT)/$(2) && $(EQUIV_RUN) > $(CURDIR)/$(LOGS)/equiv_$(2).log 2>&1 \
+  || { tail -n 30 $(CURDIR)/$(LOGS)/equiv_$(2).log; exit 1; }
+@tail -n 3 $(LOGS)/equiv_$(2).log
+endef
 
 equiv: $(SYNTH_OUT)/synth.v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in $(LOGS)
-	cp $(SYNTH_OUT)/synth.v $(EQUIV_DIR)/in/synth.v
-	cp -r $(SYNTH_OUT)/stages $(EQUIV_DIR)/in/stages
-	$(call equiv_ref,$(if $(CONTEXTS),-G CONTEXTS=$(CONTEXTS)),$(EQUIV_DIR)/in/ref.v) > $(LOGS)/equiv_ref.log 2>&1
-	$(call equiv_job,synth.v,stages) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_RUN) > $(CURDIR)/$(LOGS)/equiv.log 2>&1 || { tail -n 30 $(CURDIR)/$(LOGS)/equiv.log; exit 1; }
-	@tail -n 3 $(LOGS)/equiv.log
+	$(call equiv_check,$<,synth)
+
+# The placed netlist has scan, so scan_en is held at 0 and scan_out is left out of the comparison
+PLACED := $(SYNTH_OUT)/4_place_detail
+
+$(PLACED).v: $(PLACED).odb flow/netlist.tcl
+	$(call layout_run,$(PNR),flow/netlist.tcl,netlist)
+
+equiv-placed: $(PLACED).v
+	$(call equiv_check,$<,placed,$(SCAN_OUTPUTS),$(SCAN_HELD))
+
+# The same check on a copy of the placed netlist with one AND gate made an OR gate must find a difference
+EQUIV_CASE := $(BUILD)/equiv-case
+
+case-equiv-placed: $(PLACED).v
+	@mkdir -p $(EQUIV_CASE)
+	@awk '!done && /^ *AND2x2_ASAP7_75t_[LS]* / { sub(/AND2x2/, "OR2x2"); print "changed:", $$0 > "/dev/stderr"; done = 1 } { print }' \
+	  $< > $(EQUIV_CASE)/placed_or.v
+	@! cmp -s $< $(EQUIV_CASE)/placed_or.v || { echo "CASE equiv: no AND2x2 gate to change"; exit 1; }
+	@! $(MAKE) --no-print-directory equiv-placed-case > $(EQUIV_CASE)/make.log 2>&1 || { echo "CASE equiv: the changed netlist passed"; exit 1; }
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(LOGS)/equiv_placed_or.log \
+	  || { echo "CASE equiv: the changed netlist failed without a difference"; tail -n 5 $(LOGS)/equiv_placed_or.log; exit 1; }
+	@echo "CASE equiv: the changed netlist failed as it must"
+	@grep -E 'Found difference|diagnosis: suspect' $(LOGS)/equiv_placed_or.log | sed 's/^.*\] //'
+
+equiv-placed-case:
+	$(call equiv_check,$(EQUIV_CASE)/placed_or.v,placed_or,$(SCAN_OUTPUTS),$(SCAN_HELD))
 
 # Testbench runs, one for each plusargs entry of design.json
 bench:
@@ -100,12 +136,52 @@ lint:
 	$(LINT_RUN) > $(BUILD)/lint/lint.log 2>&1 || { cat $(BUILD)/lint/lint.log; exit 1; }
 
 # Sign-off checks of every landing, and the early check of the constraints; both run, and either fails it
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+
+signoff-landing:
+	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
 
 signoff-ci: $(EARLY_INPUT)
 	@failed=0; \
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci || failed=1; \
-	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early || failed=1; \
+	$(MAKE) --no-print-directory signoff-landing || failed=1; \
+	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early || failed=1; \
+	[ $$failed -eq 0 ]
+
+# Early check of the constraints on the placed design
+early-placed: $(PLACED).odb
+	signoff run $(CONFIG) --early $(PLACED).def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+
+# Reference model self-tests
+model-test:
+	python3 -m unittest model.test_kvb_softmax model.test_kvb_model
+
+# Continuous integration
+# Every step runs even after one has failed, with its output kept in $(CI_LOGS). The steps on the placed design
+# take the layout as it is (make -o), so that a layout that failed is not built again by each of them.
+CI_LOGS := $(BUILD)/ci
+CI_STEPS := model-test lint check-reset-rtl signoff-landing detail_place
+CI_PLACED_STEPS := equiv-placed early-placed check_floorplan
+LAYOUT_KEPT := -o $(SYNTH_OUT)/1_floorplan.odb -o $(PLACED).odb
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@set -o pipefail; passed=0; failed=0; results=; \
+	for step in $(CI_STEPS) $(CI_PLACED_STEPS); do \
+	  options=; \
+	  case " $(CI_PLACED_STEPS) " in *" $$step "*) options="$(LAYOUT_KEPT)";; esac; \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$options $$step < /dev/null 2>&1 | tee $(CI_LOGS)/$$step.log; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  results="$$results$$(printf '%-4s %-16s %5d s' $$result $$step $$(( $$(date +%s) - start )))\n"; \
+	done; \
+	echo "==== summary"; \
+	printf "$$results"; \
+	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Whole sign-off, on the layout that flow/flow.mk builds
@@ -119,6 +195,7 @@ model:
 endif
 
 clean::
-	rm -rf $(SYNTH_OUT) $(LOGS) $(BUILD)/bench $(BUILD)/lint $(BUILD)/equiv $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff/$(TOP)
+	rm -rf $(SYNTH_OUT) $(LOGS) $(BUILD)/bench $(BUILD)/lint $(BUILD)/equiv $(BUILD)/equiv-case $(BUILD)/signoff-ci \
+	  $(BUILD)/signoff-early $(BUILD)/signoff/$(TOP) $(CI_LOGS)
 
 FORCE:

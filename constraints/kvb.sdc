@@ -42,10 +42,18 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable
+# Scan in func
 if {$mode eq "func"} {
     # Scan is off in func: the scan muxes select functional data and the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
+}
+# The chains are stitched in layout. Until then the scan ports reach nothing that case analysis or an exception could name.
+set stitched [llength [get_fanout -from [get_ports scan_in*] -endpoints_only]]
+if {$mode eq "func" && $stitched} {
+    # scan_in loads only the SI pin of each chain's first flop. With scan_en at 0 every scan flop loads D, so no
+    # value of scan_in changes any state in func, and it is timed as a constant. A false path would instead cut
+    # the bound of the crossings from scan_in into the chain of the other clock.
+    set_case_analysis 0 [get_ports scan_in*]
 }
 
 # Loads and drivers
@@ -104,23 +112,20 @@ set_output_delay {*}$apb -min 0 [outputs apb_*]
 set_output_delay {*}$apb -max $apb_out [outputs apb_*]
 
 # North: scan
-# The chains are stitched in layout, and until then the scan ports reach nothing that an exception could name.
-set stitched [llength [get_fanout -from [get_ports scan_in*] -endpoints_only]]
+# Layout picks which chain holds the pclk flops, so every scan port is timed against both clocks.
+set_input_delay {*}$core -min 0 [inputs scan_*]
+set_input_delay {*}$core -max $scan_in [inputs scan_*]
+set_input_delay {*}$apb -min 0 -add_delay [inputs scan_*]
+set_input_delay {*}$apb -max $scan_in -add_delay [inputs scan_*]
+set_output_delay {*}$core -min 0 [outputs scan_*]
+set_output_delay {*}$core -max $scan_out [outputs scan_*]
+set_output_delay {*}$apb -min 0 -add_delay [outputs scan_*]
+set_output_delay {*}$apb -max $scan_out -add_delay [outputs scan_*]
+
 if {$mode eq "func" && $stitched} {
-    # In func scan_in reaches only the scan pins of each chain's first flop, which scan_en = 0 deselects.
-    set_false_path -from [get_ports scan_in*]
-    # In func scan_out shows the last flop of each chain, which nothing outside samples.
-    set_false_path -to [get_ports scan_out*]
-} elseif {$mode eq "shift"} {
-    # Layout picks which chain holds the pclk flops, so every scan port is timed against both clocks.
-    set_input_delay {*}$core -min 0 [inputs scan_*]
-    set_input_delay {*}$core -max $scan_in [inputs scan_*]
-    set_input_delay {*}$apb -min 0 -add_delay [inputs scan_*]
-    set_input_delay {*}$apb -max $scan_in -add_delay [inputs scan_*]
-    set_output_delay {*}$core -min 0 [outputs scan_*]
-    set_output_delay {*}$core -max $scan_out [outputs scan_*]
-    set_output_delay {*}$apb -min 0 -add_delay [outputs scan_*]
-    set_output_delay {*}$apb -max $scan_out -add_delay [outputs scan_*]
+    # scan_out is the last flop of its chain and is defined only in shift, where its budget is timed. Nothing
+    # samples it in func, so only its hold check is kept.
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Clock crossings
@@ -138,6 +143,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Resets
+# Both pins get an input delay of 0, rst_n against clk and presetn against pclk, so that no path from them is
+# left unclocked. The maximum delays below take the place of their setup checks, and the false paths remove hold.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
 # rst_n is asynchronous at the pin and enters two-flop synchronizers in clk and in pclk. The same bound as
 # the crossings lets a release reach the first stages within one cycle of the faster clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound

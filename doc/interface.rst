@@ -468,6 +468,34 @@ the counters. Software clears ``ENABLE`` only when ``STATUS.IDLE`` is 1 and
 every credit has come back. Clearing it earlier stops new descriptors, lets the
 ring finish, and leaves the counters undefined.
 
+Scan (north)
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - 1 selects the scan shift mode: every flop on a chain takes its scan
+       input and every clock gate passes the clock
+   * - ``scan_in[15:0]``
+     - in
+     - first scan input of chains 0 to 15, read only while ``scan_en`` is 1
+   * - ``scan_out[15:0]``
+     - out
+     - last flop of chains 0 to 15, defined only while ``scan_en`` is 1
+
+In the functional mode ``scan_en`` is held at 0, ``scan_in`` is ignored and
+``scan_out`` carries no meaning. In the shift mode both clocks run at 10 ns
+and every scan port is timed to 4 ns of that period. Fifteen chains hold the
+``clk`` flops and one holds the ``pclk`` flops. The flops of ASAP7's scan cell
+drive only an inverted output, so a chain may invert the data that it
+shifts, and the chain list written by the layout gives each chain's order and
+polarity.
+
 Where requests meet
 -------------------
 

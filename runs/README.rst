@@ -48,3 +48,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      -
      - 23,838
+   * - `ci-early-placed <ci-early-placed.rst>`_, ``make ci`` in a fresh clone
+     - 2026-12-20
+     - 7c1e680
+     - detailed placement, early check, equivalence
+     - +16.6
+     - 0
+     - -14.5 (FF)
+     -
+     -
+     - 23,841
