@@ -10,7 +10,8 @@ requirement was eased.
 
 The last column names the test or run that covers each finding. A run marked
 planned does not exist yet, and this table is updated as each one lands. The
-model self-tests ran with
+testbench runs named here passed in the simulator and in the sign-off bench
+check at commit d132d7c. The model self-tests ran with
 ``python3 -m unittest model.test_kvb_softmax model.test_kvb_model`` (22 tests,
 all passing).
 
@@ -25,15 +26,16 @@ all passing).
      - covered by
    * - R1
      - A context is held from its first K grant to its last V grant, which is
-       97 + ``S`` cycles and not the 64 + ``S`` first assumed. With four
+       97 + ``S`` cycles (100 + ``S`` in the RTL) and not the 64 + ``S``
+       first assumed. With four
        contexts and ``S`` = 64 a page takes 161 cycles, over the 140 target.
      - serious
      - Rescale rows leave as soon as they are computed. The specification
        derives ``H`` = 97 + ``S``, the interface bounds ``S`` at 28 cycles
        and the testbench models 24.
-     - ``test=workload`` printing ``FIGURE page_cycles`` at ``S`` = 24, and
-       the long-latency workload run at ``S`` = 64 (both planned). The
-       page-time formula is checked by the model self-test (run, passes).
+     - ``test=workload``: 128 cycles a page at ``S`` = 24.
+       ``test=slow_score``: ``S`` = 203, where ``4H / CONTEXTS`` sets the
+       pace, gives 150.7 cycles against 150.0 from the formula (passes).
    * - R2
      - Choosing ``CONTEXTS`` by cell count alone could pick 3 (161 cycles a
        page at ``S`` = 24) or 2 (242). Raising it only to reach a size would
@@ -41,8 +43,8 @@ all passing).
      - serious
      - ``CONTEXTS`` is the value nearest 50,000 cells among those that meet
        140 cycles a page at ``S`` = 24, and never lower.
-     - First synthesis record in runs/ with the cell count at each candidate
-       and the page time at the chosen value (planned).
+     - runs/synth-contexts.rst: 30,457 to 44,586 cells for 2 to 8 contexts,
+       8 chosen, 128 cycles a page measured by ``test=workload``.
    * - R3
      - The score return had to echo a page sequence number that the K stream
        never carried, so the engine had to count passes itself, and a
@@ -50,15 +52,15 @@ all passing).
      - moderate
      - The K tag carries the context. The return echoes context and tile
        with the row, and a mismatch sets ``STATUS.RETURN_TAG``.
-     - Wrong-tag run (planned). The model self-test applies a wrong tag to
-       the expected row (run, passes).
+     - ``test=errors`` sends returns with a wrong context, tile and row
+       (passes). The model self-test applies a wrong tag to the expected row.
    * - R4
      - Rescale rows went out with the first 16 V beats, so row 15's factors
        arrived with token 7, after the V rows they scale.
      - moderate
      - All 16 rescale rows of a pass leave on their own ``rescale_`` port,
        with their own credits, before the pass's first V beat.
-     - Testbench assertion on every pass in every run (planned).
+     - Testbench check on every pass in every run (passes).
    * - R5
      - On a head's first page ``m`` is minus infinity, and a fully masked row
        also has ``t`` at minus infinity, so ``m - t`` is NaN and the row stays
@@ -68,8 +70,8 @@ all passing).
        row with ``t`` at minus infinity keeps its state with ``a`` = 1,
        ``b`` = 0. ``2^d`` is 0 below -126.
      - Model self-test and the 443 vectors in
-       ``tests/cases/softmax_vectors.hex`` (run, passes). Masked-rows run on
-       a first and a later page (planned).
+       ``tests/cases/softmax_vectors.hex``. ``test=softmax`` with masked rows
+       on a first and on a later page (passes).
    * - R6
      - After ``rst_n`` falls, the reset synchronizer leaves ``axi_arvalid``
        and ``desc_ready`` high for two or three edges, against AXI's rule for
@@ -81,7 +83,8 @@ all passing).
        ``apb_sel`` and ``apb_enable`` as levels.
      - Reset runs, each domain alone in mid-traffic, asserting that no valid
        or ready is high while its reset is low, with an access in the first
-       cycle after each reset ends (planned).
+       cycle after each reset ends: ``test=core_reset`` and
+       ``test=apb_reset``, and the handshake check in every run (passes).
    * - R7
      - With every register in ``clk``, an APB read waits for ever while
        ``rst_n`` is low. A core reset restores the default credit count under
@@ -92,7 +95,8 @@ all passing).
        with ``apb_slverr`` while it is low. The core leaves reset disabled,
        and the credit counters load only while disabled.
      - Reset run with APB reads and writes during a core reset, and APB
-       registers run with credits reprogrammed before the enable (planned).
+       registers run with credits reprogrammed before the enable:
+       ``test=core_reset`` and ``test=registers`` (passes).
    * - R8
      - Reads outstanding across a core reset return after it and would be
        taken as data of the next pages, shifting every later page without an
@@ -101,8 +105,8 @@ all passing).
      - ``rst_n`` is the ARESETn of the AXI interface, so the slave is reset
        with the block, as AXI requires. An R beat with no read outstanding is
        dropped and sets ``STATUS.AXI_STRAY``.
-     - Reset run with reads outstanding and a stray R beat after the reset
-       (planned).
+     - ``test=core_reset`` with reads outstanding and a stray R beat after
+       the reset (passes).
    * - R9
      - IR drop was budgeted at the typical corner. The requirement puts it at
        SS, 0.63 V, 100 C, where 2% is 12.6 mV and the same power draws 11%
@@ -110,15 +114,16 @@ all passing).
      - serious
      - The limits set the IR corner to SS, and the grid and via stacks are
        sized for it.
-     - Sign-off ir check at SS (planned).
+     - Sign-off ir check at SS (planned). The placement stage's estimate at
+       SS with default activity is 1.17% (runs/place-contexts8.rst).
    * - R10
      - An AXI error on a K burst was visible only in a polled status
        register, while the engines consumed the bad page.
      - moderate
      - The slot half is marked, every beat read from it carries ``k_error``
        or ``v_error``, and ``STATUS.AXI_RESP`` is set.
-     - AXI-errors run with SLVERR on a K burst and on a V burst (planned).
-       The model self-test marks one half only (run, passes).
+     - ``test=errors`` with SLVERR on a K burst and on a V burst (passes).
+       The model self-test marks one half only.
    * - R11
      - Tiles per page held in a register can change under running traffic.
        From 4 to 2 the ring retires a page under running reads, and from 2 to
@@ -126,8 +131,8 @@ all passing).
      - moderate
      - The tile count (1 to 4) is a descriptor field, latched for the page's
        slot.
-     - Mixed-tiles run (planned). The model self-test runs tile counts 4, 2
-       and 1 (run, passes).
+     - ``test=tiles`` mixes 1 to 4 tiles a page (passes). The model
+       self-test runs tile counts 4, 2 and 1.
    * - R12
      - Flops with a synchronous reset behind a clock gate whose enable is
        still unknown after power-up get an unknown clock, so the reset never
@@ -136,7 +141,9 @@ all passing).
      - The synchronized reset is ORed into the enable of every gate that
        clocks a flop with a reset.
      - Four-state reset simulation in which no control output is unknown
-       after reset (planned).
+       after reset: ``make check-reset-rtl`` passes on the RTL. The hazard
+       shows only in a netlist, where ``make check-reset-netlist`` runs on
+       the final netlist (planned).
    * - R13
      - A core reset of a few cycles during an APB access drops the
        acknowledge while the request is still high, and the core then repeats
@@ -146,7 +153,7 @@ all passing).
        The ``pclk`` side ends the access with ``apb_slverr`` on the
        synchronized core reset.
      - Reset run with a core reset pulse during an APB write and during an
-       APB read (planned).
+       APB read: ``test=core_reset`` (passes).
    * - R14
      - Four banks (187.2 um), the 10 um channel and a 45 um south band
        (242.2 um in all) overflow the 241.9 um core at 46% before the north
@@ -157,7 +164,8 @@ all passing).
        strip. The bank stack is about 201 um, and the core height is computed
        from the first synthesis.
      - Floorplan script with the height sum, and the CI floorplan check
-       (macros inside the core, utilization 46%) (planned).
+       (macros inside the core, utilization 46%): 201.2 um stack in a
+       250.8 um core at 46.04% (runs/place-contexts8.rst, passes in CI).
    * - R15
      - M8 straps run parallel to the M1 and M2 rails, so via stacks reach only
        the rails lying under a strap. With M8 at 10.8 um, 38 rows in 40 have
@@ -165,8 +173,9 @@ all passing).
      - serious
      - Narrow vertical M5 straps join the rails and stack up to M8, off the
        reserved tracks.
-     - CI's unconnected-supply check, and the sign-off grid and ir checks
-       (planned).
+     - CI's unconnected-supply check in the placement stage (passes, and
+       fails on a bank with its supply vias removed). Sign-off grid and ir
+       checks (planned).
    * - R16
      - West outputs were judged as if the clock tree's insertion delay were
        charged to the 420 ps budget.
@@ -174,7 +183,8 @@ all passing).
      - Not upheld as stated, because port budgets count from the mean clock
        arrival. The specification adds that every output comes straight
        from a register at its edge and every input goes straight into one.
-     - Sign-off sdc and slack checks on the port paths (planned).
+     - Sign-off sdc check in the early run on the placed design (passes).
+       Slack on the port paths in the full sign-off (planned).
    * - R17
      - Hold at the macro inputs (55 ps after derating, against 36 to 45 ps
        clock-to-output at FF) needs roughly 1,500 to 7,000 delay cells in the
@@ -189,4 +199,4 @@ all passing).
      - The rounded core of 195 by 245 um is 45.1% utilized, not 46%.
      - minor
      - The outline is computed at exactly 46%.
-     - Utilization check in CI (planned).
+     - Floorplan check in CI: 46.035% at the floorplan (passes).
