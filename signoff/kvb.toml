@@ -97,3 +97,9 @@ reason = "held while the request is high, and read in clk only once the synchron
 scheme = "qualified"
 from = ["u_regs.response_rdata", "u_regs.response_error"]
 reason = "held while the acknowledge is high, and sampled in pclk only once the synchronized acknowledge is seen"
+
+# Coverage
+[[coverage.exclude]]
+module = "kvb_context"
+text = ["default: begin"]
+reason = "reset and every arm of the case load one of the five codes FREE to V_PASS, so the three spare codes of the 3-bit state appear only as a power-up value before the reset synchronizer asserts, and no input reaches the default arm that clears them"

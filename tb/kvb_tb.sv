@@ -157,6 +157,7 @@ module kvb_tb;
   int v_outstanding = 0;
   int rescale_outstanding = 0;
   longint starved [2] = '{-100, -100};
+  longint pressed [2] = '{-100, -100};
   longint stream_last_beat [2] = '{-100, -100};
   longint context_released [8] = '{default: -100};
 
@@ -205,6 +206,18 @@ module kvb_tb;
   int exokay_percent = 0;
   bit random_rid = 1'b0;
   int mask_percent = 3;
+  int early_score_period = 0;
+
+  // One burst held back until a watched pass nears its end, and one V credit timed against it
+  int aligned_burst = -1;
+  string arrival_delays = "";
+  Page watched_page = null;
+  int watched_tile = 0;
+  int watched_half = 0;
+  int align_offset = 0;
+  int credit_offset = 0;
+  longint release_cycle = 0;
+  longint credit_cycle = 0;
 
   Random page_random = new(64'h1);
   Random desc_random = new(64'h2);
@@ -268,6 +281,10 @@ module kvb_tb;
     for (int c = 0; c < 8; c++) held[c] = null;
     for (int c = 0; c < 8; c++) context_released[c] = -100;
     stream_last_beat = '{-100, -100};
+    aligned_burst = -1;
+    watched_page = null;
+    release_cycle = 0;
+    credit_cycle = 0;
     next_k_page = 0;
     next_k_tile = 0;
     k_passes = 0;
@@ -364,6 +381,7 @@ module kvb_tb;
     end
 
     burst = new();
+    burst.number = bursts_requested - 1;
     burst.page = page;
     burst.half = half;
     burst.beat = 0;
@@ -438,11 +456,15 @@ module kvb_tb;
 
     // Short gaps at random and now and then a pause that the streams must wait out. Some bursts
     // also wait long enough for their passes to wait on them from the first beat, and then
-    // stop again after the first stream beat, so that a late start shows.
+    // stop again after the first stream beat, so that a late start shows. A held burst starts
+    // only at its release cycle.
     burst = null;
     if (read_queue.size() > 0) begin
       gap = axi_random.percent(r_gap_percent);
       if (cycle + 1 >= read_queue[0].ready && cycle >= r_pause_end && !gap) burst = read_queue[0];
+      if (burst != null && burst.number == aligned_burst && burst.beat == 0 && (release_cycle == 0 || cycle + 1 < release_cycle)) begin
+        burst = null;
+      end
       if (burst != null && burst.beat == 0 && !burst.paused) begin
         burst.paused = 1'b1;
         if (axi_random.percent(burst_pause_percent)) begin
@@ -483,11 +505,16 @@ module kvb_tb;
   endfunction
 
   // Whether a beat waited on nothing but its R beat: the pass had reached it, a credit was there
-  // and, for a first beat, the stream was free, the context free and the rescale rows sent
+  // and, for a first beat, the stream was free, the context free and the rescale rows sent.
+  // A beat can be read five cycles after its R beat and the read pipeline is five cycles long,
+  // so a predecessor at the port by landed + 9 had left the stream free in time. That holds only
+  // with six credits to spare, for the beats still in the pipeline.
   function automatic bit waited_on_data(input int half, input Pass pass, input int beat, input longint landed);
+    longint free_by;
     if (starved[half] >= landed - 3) return 1'b0;
-    if (beat > 0) return pass.last_beat[half] <= landed;
-    if (stream_last_beat[half] > landed) return 1'b0;
+    free_by = (pressed[half] < landed - 3) ? landed + 9 : landed;
+    if (beat > 0) return pass.last_beat[half] <= free_by;
+    if (stream_last_beat[half] > free_by) return 1'b0;
     if (half == 0) return context_released[pass.context_number] < landed;
     return pass.last_rescale < landed - 1;
   endfunction
@@ -499,6 +526,7 @@ module kvb_tb;
     int beat;
     Page page;
     longint landed;
+    bit bounded;
 
     name = half ? "V" : "K";
     beat = pass.beats[half];
@@ -523,13 +551,25 @@ module kvb_tb;
 
     // Ten-cycle bound where the beat waited on its data alone
     landed = page.landed[half][beat];
+    bounded = landed >= 0 && waited_on_data(half, pass, beat, landed);
     if (landed < 0) begin
       fail($sformatf("%s beat %0d of page %0d sent before its R beats arrived", name, beat, page.index));
-    end else if (waited_on_data(half, pass, beat, landed)) begin
+    end else if (bounded) begin
       fill_bounds_checked++;
       if (cycle - landed > 10) begin
         fail($sformatf("%s beat %0d of page %0d came %0d cycles after its R beat", name, beat, page.index, cycle - landed));
       end
+    end
+    // Arrival timed against a pass end. At full rate the watched pass sends beat 31 fifteen
+    // cycles after beat 16, and a burst that starts ten cycles before that lands its first
+    // stream beat just before the stream reads beat 31.
+    if (page == watched_page && pass.tile == watched_tile && half == watched_half && beat == 16) begin
+      release_cycle = cycle + 5 + longint'(align_offset);
+      credit_cycle = cycle + 15 + longint'(credit_offset);
+    end
+    if (2 * page.index + half == aligned_burst && pass.tile == 0 && beat == 1 - half) begin
+      if (bounded) arrival_delays = $sformatf("%s %0d", arrival_delays, cycle - landed);
+      else arrival_delays = $sformatf("%s (%0d)", arrival_delays, cycle - landed);
     end
     pass.beats[half]++;
     pass.last_beat[half] = cycle;
@@ -539,7 +579,6 @@ module kvb_tb;
   // K stream
   function automatic void observe_k();
     Pass pass;
-    ScoreJob job;
 
     if (k_valid !== 1'b1) return;
     k_beats_checked++;
@@ -581,18 +620,28 @@ module kvb_tb;
       return;
     end
 
+    pass = k_pass;
     check_beat(0, k_pass, k_data, k_context, k_tile, k_first, k_last, k_error);
     if (k_pass.beats[0] == 32) k_pass = null;
 
-    // Score engine: answer the pass S cycles after its last beat
-    if (k_last === 1'b1) begin
-      job = new();
-      job.context_number = k_context;
-      job.tile = k_tile;
-      job.number = score_passes++;
-      job.start = cycle + score_latency;
-      score_jobs.push_back(job);
+    // Score engine: answer the pass S cycles after its last beat. Every few passes it answers
+    // straight after the first beat instead, which the block takes for a pass that has started.
+    if (k_first === 1'b1 && early_score_period > 0 && k_passes % early_score_period == 0) begin
+      schedule_answer(pass, 2);
+    end else if (k_last === 1'b1 && !pass.answered) begin
+      schedule_answer(pass, (pass.page.score_latency >= 0) ? pass.page.score_latency : score_latency);
     end
+  endfunction
+
+  function automatic void schedule_answer(input Pass pass, input int latency);
+    ScoreJob job;
+    job = new();
+    job.context_number = pass.context_number;
+    job.tile = pass.tile;
+    job.number = score_passes++;
+    job.start = cycle + latency;
+    score_jobs.push_back(job);
+    pass.answered = 1'b1;
   endfunction
 
   // Score returns into the reference softmax
@@ -716,6 +765,8 @@ module kvb_tb;
     if (rescale_credit) rescale_outstanding--;
     if (k_outstanding >= k_limit) starved[0] = cycle;
     if (v_outstanding >= v_limit) starved[1] = cycle;
+    if (k_outstanding + 6 >= k_limit) pressed[0] = cycle;
+    if (v_outstanding + 6 >= v_limit) pressed[1] = cycle;
   endfunction
 
   // Value engine and the buffers of both engines
@@ -735,7 +786,7 @@ module kvb_tb;
     end else begin
       k_credit <= 1'b0;
     end
-    if (v_buffer > 0 && !v_hold && !v_stall) begin
+    if (v_buffer > 0 && (!v_hold || cycle + 1 == credit_cycle) && !v_stall) begin
       v_buffer--;
       v_credit <= 1'b1;
     end else begin
@@ -1225,11 +1276,87 @@ module kvb_tb;
     desc_gap_percent = 20;
     r_pause_percent = 3;
     burst_pause_percent = 15;
+    early_score_period = 5;
     enable();
     foreach (order[i]) schedule_head(1, order[i]);
     schedule_heads(20, 1, 4, 3);
     wait_retired(40);
+    wait_drained();
+    early_score_period = 0;
+    test_arrivals();
     finish_traffic();
+  endtask
+
+  // Until the watched pass has sent beat 16
+  task automatic wait_release();
+    longint start;
+    start = cycle;
+    while (release_cycle == 0) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail("bench: the watched pass never reached beat 16");
+        return;
+      end
+    end
+  endtask
+
+  // Bursts that arrive as a pass ends, so that the next pass starts on a page that has only just
+  // landed. The ten-cycle bound must hold for its first beats. A few offsets around the planned
+  // cycle cover a design that is a cycle early or late.
+  task automatic test_arrivals();
+    int first;
+    r_pause_percent = 0;
+    burst_pause_percent = 0;
+    desc_gap_percent = 0;
+
+    // V pass straight after V pass. The later page is answered at once, so that its V pass is
+    // waiting for the stream with one beat landed.
+    for (int offset = -1; offset <= 1; offset++) begin
+      first = taken.size();
+      schedule_head(1, 4);
+      schedule_head(1, 1);
+      schedule[1].score_latency = 2;
+      watched_page = schedule[0];
+      watched_tile = 3;
+      watched_half = 1;
+      aligned_burst = 2 * (first + 1) + 1;
+      align_offset = offset;
+      release_cycle = 0;
+      wait_release();
+      wait_drained();
+    end
+
+    // K pass waiting for a context. The V stream stops before the last beat of its first pass
+    // (31 credits, none back), so every context is held, and one credit then frees the context
+    // in the cycle after the last K pass ends. The new page's second beat also waits a cycle
+    // at the banks behind that pass.
+    register_write(REG_CTRL, 32'h0);
+    register_write(REG_CREDITS, 32'h0010_1f10);
+    enable();
+    for (int offset = -1; offset <= 1; offset++) begin
+      first = taken.size();
+      v_hold = 1'b1;
+      schedule_head(3, 4);
+      watched_page = schedule[1];
+      watched_tile = 3;
+      watched_half = 0;
+      aligned_burst = 2 * (first + 2);
+      align_offset = 0;
+      credit_offset = offset - 6;
+      release_cycle = 0;
+      credit_cycle = 0;
+      wait_release();
+      wait_cycles(200);
+      v_hold = 1'b0;
+      wait_drained();
+    end
+    aligned_burst = -1;
+    watched_page = null;
+    $display("held bursts, V then K: first beats came%s cycles after their R beats (in parentheses where the stream was busy)",
+             arrival_delays);
+    register_write(REG_CTRL, 32'h0);
+    register_write(REG_CREDITS, 32'h0010_1010);
+    enable();
   endtask
 
   // An APB access with a core reset pulse a given time after its setup edge

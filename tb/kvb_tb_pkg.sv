@@ -255,9 +255,11 @@ package kvb_tb_pkg;
     int error_beat [2];
     longint landed [2][32];
     bit final_v_started;
+    int score_latency;
 
     function new();
       index = -1;
+      score_latency = -1;
       error_beat = '{64, 64};
       for (int half = 0; half < 2; half++) begin
         for (int beat = 0; beat < 32; beat++) landed[half][beat] = -1;
@@ -279,6 +281,7 @@ package kvb_tb_pkg;
     int returns;
     int rescales;
     longint last_rescale;
+    bit answered;
 
     function new(input Page owner, input int tile_number, input int context_index);
       page = owner;
@@ -289,6 +292,7 @@ package kvb_tb_pkg;
       returns = 0;
       rescales = 0;
       last_rescale = -100;
+      answered = 1'b0;
     endfunction
   endclass
 
@@ -301,6 +305,7 @@ package kvb_tb_pkg;
   endclass
 
   class Burst;
+    int number;
     Page page;
     int half;
     int beat;
