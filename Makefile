@@ -27,6 +27,8 @@ SYNTH_EXTRA = $(if $(CONTEXTS),contexts=$(CONTEXTS))
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include flow/views.mk
 -include model/model.mk
 -include checks/checks.mk
 
@@ -185,8 +187,12 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Whole sign-off, on the layout that flow/flow.mk builds
+# The command's verdict and the project's own checks are both kept when either fails
 signoff: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG)
+	@failed=0; \
+	signoff run $(CONFIG) -j 8 || failed=1; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	exit $$failed
 
 # The protocol models come with model/model.mk
 ifeq ($(wildcard model/model.mk),)

@@ -89,3 +89,34 @@ Software programs ``CREDITS`` with the depth of each engine's input buffer
 of its last K beat for four or more contexts to keep up with the fill port.
 The block is built with eight contexts, so it keeps up to a latency of 156
 cycles.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/kvb/views/``
+and ``make check_views`` checks them against the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``kvb.lef``
+     - abstract with pins and obstructions. The reserved M6 and M7 tracks and
+       a spacing round each pin are left open. Supply pins are on M9 only.
+   * - ``kvb_SS.lib``, ``kvb_TT.lib``, ``kvb_FF.lib``
+     - timing models, one corner each, written from the SDC without its
+       driving cell
+   * - ``kvb.sdc``
+     - the ``func`` constraints as the block was timed, with the port
+       budgets resolved to this layout's clock arrival
+   * - ``kvb.v``, ``kvb.spef``, ``kvb.gds``
+     - final netlist, parasitics (ASAP7 has one set of extraction rules, so
+       one file serves all corners) and layout
+
+The models carry the block's OCV derate on their setup and hold checks but
+not on their clock-to-output and clock-tree arcs, so the chip level must put
+``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on each ``kvb``
+instance. Path exceptions that end at a port (the reset bounds on the
+handshake outputs, the setup false path to ``scan_out``) are not in the
+models, which are therefore tighter there than the block.

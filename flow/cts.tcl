@@ -1,0 +1,180 @@
+# Clock tree of kvb, sourced by route.tcl
+#
+# Ports that meet logic directly get a buffer first. The macros' clock pins
+# are taken off the clock nets before the tree is built, so that the tree
+# builder does not give them a branch of their own that arrives early.
+# Afterwards each macro is clocked beside the leaf of the registers that feed
+# it.
+
+set block [ord::get_db_block]
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+buffer_bare_ports
+
+proc sta_pin {iterm} {
+  return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Register clock pins, not those of clock gates, whose outputs carry a clock
+proc is_register_clock {iterm} {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      set pin [sta_pin $output]
+      if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Macro clock pins by macro, with the register clock pins that feed each
+# macro from the same ungated clock net, and the other register clock pins
+# of that net
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set inputs {}
+  set clock_iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend clock_iterms $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $pin
+    }
+  }
+  if {[llength $clock_iterms] == 0} {
+    continue
+  }
+  set root [[lindex $clock_iterms 0] getNet]
+  foreach iterm $clock_iterms {
+    if {[$iterm getNet] ne $root} {
+      error "cts: the clock pins of [$inst getName] are on different nets"
+    }
+  }
+  set feeders {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set db_pin [sta::sta_to_db_pin $start]
+    if {$db_pin ne "NULL" && [$db_pin getNet] eq $root} {
+      lappend feeders $db_pin
+    }
+  }
+  set registers {}
+  foreach sink [$root getITerms] {
+    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock] && [is_register_clock $sink]} {
+      lappend registers $sink
+    }
+  }
+  lappend macro_clocks [list $inst $clock_iterms $feeders $registers]
+  puts "cts: [$inst getName] off [$root getName], fed by [llength $feeders] registers on it"
+}
+foreach entry $macro_clocks {
+  foreach iterm [lindex $entry 1] {
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets {*}[setting_from_env CTS_ARGS ""]
+
+# The leaf that clocks most of a macro's feeding registers, or with none of
+# them on its clock, the leaf of the nearest register that shared its clock
+# net before the tree
+proc leaf_for_macro {inst feeders registers} {
+  set votes [dict create]
+  foreach feeder $feeders {
+    dict incr votes [$feeder getNet]
+  }
+  set chosen NULL
+  set most 0
+  dict for {leaf count} $votes {
+    if {$count > $most} {
+      set chosen $leaf
+      set most $count
+    }
+  }
+  if {$chosen ne "NULL"} {
+    return $chosen
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest Inf
+  foreach register $registers {
+    lassign [$register getAvgXY] found register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set chosen [$register getNet]
+    }
+  }
+  return $chosen
+}
+
+# Just outside the macro's halo, level with its first clock pin, on the
+# edge that the pin lies on
+proc beside_pin {inst iterm} {
+  global macro_halo dbu
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+  return [lindex [lsort -integer -index 0 -stride 2 $edges] 1]
+}
+
+# A macro clock pin loads the clock like some fifty register clock pins, so
+# on the leaf itself it would make the leaf and its registers late. Each
+# macro gets a buffer of its own instead, the tree's strongest, driven from
+# the leaf buffer's input and placed beside the macro, so that it is clocked
+# at the same level of the tree as its registers.
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry inst clock_iterms feeders registers
+  set leaf [leaf_for_macro $inst $feeders $registers]
+  if {$leaf eq "NULL"} {
+    error "cts: no leaf found for [$inst getName]"
+  }
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[input_iterm $leaf_buffer] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clkbuf_macro_${index}]
+  set net [odb::dbNet_create $block clknet_macro_${index}]
+  $net setSigType CLOCK
+  [input_iterm $buffer] connect $parent
+  [$buffer getFirstOutput] connect $net
+  foreach iterm $clock_iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[beside_pin $inst [lindex $clock_iterms 0]]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked by [$buffer getName], a [[$buffer getMaster] getName] on [$parent getName] beside [$leaf_buffer getName]"
+  incr index
+}
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_figures "clock tree"
+
+repair_setup_and_hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_figures "clock tree, repaired"
+
+write_stage
+write_figures

@@ -1,0 +1,73 @@
+# Clock tree, routing and hand-off views of kvb
+#
+# Each stage reads the database of the one before, starting from the placed
+# database of flow/flow.mk. Routing in detail starts only from a global route
+# without overflow and with setup nearly met (see flow/route.tcl).
+
+# After placement the layout is timed with the constraints that sign-off reads
+ROUTE_SDC ?= constraints/kvb.sdc
+ROUTE_COMMON := flow/route.tcl $(LAYOUT_COMMON) $(ROUTE_SDC)
+PYTHON_EXE ?= python3
+
+# Tool-specific options of each step, which tools/tools.mk may set
+CTS_ARGS ?=
+GLOBAL_ROUTE_ARGS ?=
+ROUTING_LAYER_ADJUSTMENT ?=
+DETAILED_ROUTE_ARGS ?=
+HOLD_SLACK_MARGIN ?=
+SETUP_SLACK_MARGIN ?=
+ROUTE_SETUP_LIMIT ?=
+PRE_GLOBAL_ROUTE_TCL ?=
+PRE_DETAIL_ROUTE_TCL ?=
+ROUTE_ANYWAY ?=
+ROUTE_ENV = SDC_FILE=$(ROUTE_SDC) CTS_ARGS="$(CTS_ARGS)" GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
+  ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+  ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_ANYWAY=$(ROUTE_ANYWAY) \
+  PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) PRE_DETAIL_ROUTE_TCL=$(PRE_DETAIL_ROUTE_TCL)
+
+# $(call route_stage,STEP,LOG) runs one step of flow/route.tcl and prints its figures
+route_stage = $(call layout_run,$(PNR),flow/route.tcl,$(2),ROUTE_STEP=$(1) $(ROUTE_ENV)) \
+  && grep -E '^$(1): ' $(LAYOUT_LOGS)/$(2).log | tail -n 40
+
+FINAL_VIEWS := $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef
+
+.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route
+
+clock_tree: $(LAYOUT)/5_cts.odb
+global_route: $(LAYOUT)/6_global_route.odb
+detail_route: $(LAYOUT)/7_detail_route.odb
+eco: $(LAYOUT)/8_eco.odb
+final: $(FINAL_VIEWS)
+gds: $(LAYOUT)/final.gds
+route_picture: $(LAYOUT)/final.png
+route: final gds route_picture
+
+$(LAYOUT)/5_cts.odb: $(LAYOUT)/4_place_detail.odb flow/cts.tcl $(ROUTE_COMMON)
+	$(call route_stage,cts,5_cts)
+
+$(LAYOUT)/6_global_route.odb: $(LAYOUT)/5_cts.odb $(ROUTE_COMMON)
+	$(call route_stage,global,6_global_route)
+
+$(LAYOUT)/7_detail_route.odb: $(LAYOUT)/6_global_route.odb $(ROUTE_COMMON)
+	$(call route_stage,detail,7_detail_route)
+
+$(LAYOUT)/8_eco.odb: $(LAYOUT)/7_detail_route.odb flow/eco.tcl $(ROUTE_COMMON)
+	$(call route_stage,eco,8_eco)
+
+$(FINAL_VIEWS) &: $(LAYOUT)/8_eco.odb flow/finish.tcl $(ROUTE_COMMON)
+	$(call route_stage,finish,final)
+
+# Stream from the DEF with the kit's cell layouts; the macros have none
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py
+	@mkdir -p $(LAYOUT_LOGS)
+	$(PYTHON_EXE) flow/gds.py --def $< --platform $(PLATFORM_DIR) --out $@ > $(LAYOUT_LOGS)/gds.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_LOGS)/gds.log; exit 1; }
+	@tail -n 3 $(LAYOUT_LOGS)/gds.log
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,final_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$<)
+
+# Sign-off groups that need only the routed layout
+signoff-route: $(LAYOUT)/final.def
+	signoff run $(CONFIG) --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff-route
