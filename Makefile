@@ -190,7 +190,7 @@ ci:
 # The command's verdict and the project's own checks are both kept when either fails
 signoff: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; \
-	signoff run $(CONFIG) -j 8 || failed=1; \
+	signoff run $(CONFIG) -j 6 || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	exit $$failed
 
