@@ -61,3 +61,7 @@ space := $(subst ,, )
 openroad_script = $(OPENROAD) -exit -no_init -threads 4 $(1)
 check_sim = $(SIM) sim --top $(1) --seed 1 --threads 4 $(2)
 check_gate_sim = $(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify $(2)
+
+# Router hooks: the layout tool's own command that keeps clock trunks on M5 to M7
+PRE_GLOBAL_ROUTE_TCL := tools/trunk_layers.tcl
+PRE_DETAIL_ROUTE_TCL := tools/trunk_layers.tcl
