@@ -150,7 +150,9 @@ foreach bank $banks {
   set half [expr {$index % 2 == 0 ? "low" : "high"}]
   set x [expr {$half eq "low" ? $west_column_x : $east_column_x}]
   set y [dict get $half_rows $stream$pair]
-  place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+  # Without -exact the macro moves the few nm that put its pins on the routing
+  # tracks; an exact row position left every macro pin without an access point.
+  place_macro -macro_name $name -location [list $x $y] -orientation MY
   puts [format "floorplan: bank %-32s %s pair %d %-4s at (%.3f, %.3f) MY" $name $stream $pair $half $x $y]
 }
 
@@ -159,7 +161,7 @@ set page_list [lindex $page_list_macros 0]
 set page_list_master_db [$page_list getMaster]
 set page_list_x [pin_edge_clear $core_llx [expr {[$page_list_master_db getWidth] / double($dbu)}]]
 set page_list_y [snap [expr {$core_ury - [$page_list_master_db getHeight] / double($dbu)}] $core_lly $row_height down]
-place_macro -macro_name [$page_list getName] -location [list $page_list_x $page_list_y] -orientation MY -exact
+place_macro -macro_name [$page_list getName] -location [list $page_list_x $page_list_y] -orientation MY
 set page_list_box [list $page_list_x $page_list_y \
   [expr {$page_list_x + [$page_list_master_db getWidth] / double($dbu)}] [expr {$page_list_y + [$page_list_master_db getHeight] / double($dbu)}]]
 
@@ -167,7 +169,7 @@ set state [lindex $state_macros 0]
 set state_height [expr {[[$state getMaster] getHeight] / double($dbu)}]
 set state_x [pin_edge_clear [expr {$east_column_x + $bank_width + $state_macro_gap}] [expr {[[$state getMaster] getWidth] / double($dbu)}]]
 set state_y [snap [expr {([dict get $half_rows V1] + [dict get $half_rows V0] + $bank_height - $state_height) / 2}] $core_lly $row_height down]
-place_macro -macro_name [$state getName] -location [list $state_x $state_y] -orientation MY -exact
+place_macro -macro_name [$state getName] -location [list $state_x $state_y] -orientation MY
 puts [format "floorplan: page list %s at (%.3f, %.3f) MY, state %s at (%.3f, %.3f) MY" \
         [$page_list getName] $page_list_x $page_list_y [$state getName] $state_x $state_y]
 

@@ -75,15 +75,13 @@ proc input_iterm {inst} {
   error "route: [$inst getName] has no input"
 }
 
-# A buffer on every port that meets combinational logic directly, which
-# sign-off's electrical check asks for. Ports that meet only buffers,
-# inverters and registers stay as they are, so that the port registers keep
-# their timing. Repair can take out a buffer or inverter that stood between
-# a port and its logic, so this runs again after every repair.
+# A buffer on every port that meets anything but buffers and inverters,
+# which sign-off's electrical check asks for. Repair can take out a buffer
+# or inverter that stood between a port and its logic or register, so this
+# runs again after every repair.
 proc isolates_port {master} {
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]
-                                 || [get_property $cell is_sequential])}]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 
 proc buffer_port {bterm master} {
@@ -344,7 +342,8 @@ if {$step eq "cts"} {
   # setup nearly met at SS. ROUTE_ANYWAY=1 routes regardless and says so.
   set global [read_figures 6_global_route]
   set worst_allowed [setting_from_env ROUTE_SETUP_LIMIT -0.030]
-  if {[dict get $global overflow_cells] > 0 || [dict get $global setup_wns_ss] < $worst_allowed} {
+  set overflow_allowed [setting_from_env ROUTE_OVERFLOW_LIMIT 0]
+  if {[dict get $global overflow_cells] > $overflow_allowed || [dict get $global setup_wns_ss] < $worst_allowed} {
     set verdict "global route has [dict get $global overflow_cells] congested cells and setup WNS [dict get $global setup_wns_ss] ns at SS (limit $worst_allowed ns)"
     if {![setting_from_env ROUTE_ANYWAY 0]} {
       error "route: $verdict"
