@@ -15,7 +15,7 @@ layout_run = @mkdir -p $(LAYOUT_LOGS); echo "$(3), log in $(LAYOUT_LOGS)/$(3).lo
   $(LAYOUT_ENV) $(4) $(1) -exit $(2) > $(LAYOUT_LOGS)/$(3).log 2>&1 \
   || { tail -n 30 $(LAYOUT_LOGS)/$(3).log; exit 1; }
 
-.PHONY: floorplan power_grid global_place scan_stitch detail_place layout_picture doc_picture \
+.PHONY: floorplan power_grid global_place scan_stitch detail_place layout_picture doc_picture doc_picture_routed \
   check_floorplan check_floorplan_mutants
 
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -46,9 +46,12 @@ $(LAYOUT)/4_place_detail.odb: $(LAYOUT)/3_scan.odb $(SYNTH_OUT)/synth.sdc flow/p
 $(LAYOUT)/4_place_detail.png: $(LAYOUT)/4_place_detail.odb flow/picture.tcl
 	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,picture,QT_QPA_PLATFORM=offscreen)
 
-# Small picture for the README, committed with this rule as its generator
+# Small pictures for the README, committed with these rules as their generator
 doc_picture: $(LAYOUT)/4_place_detail.odb flow/picture.tcl
 	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture,QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 PICTURE_FILE=doc/layout_placed.png)
+
+doc_picture_routed: $(LAYOUT)/final.def flow/picture.tcl
+	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture_routed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=doc/layout_routed.png)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check_floorplan: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/$(PLACED_STAGE).odb flow/check_floorplan.tcl

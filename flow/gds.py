@@ -21,7 +21,11 @@ technology = db.Technology()
 technology.load(str(platform / "KLayout" / "asap7.lyt"))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = [str(platform / "lef" / "asap7_tech_1x_201209.lef")]
+# Without the cells' LEFs the reader places unknown placeholders and loses
+# the mirror of every flipped row.
+lefdef.lef_files = [str(platform / "lef" / "asap7_tech_1x_201209.lef")] + [
+    str(path) for path in sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+] + [str(platform / "lef" / f"{name}.lef") for name in ("fakeram7_64x256", "fakeregfile_64x64", "fakeram7_256x32")]
 lefdef.read_lef_with_def = False
 lefdef.paths_relative_to_cwd = True
 
