@@ -58,3 +58,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      -
      - 23,841
+   * - `signoff-1 <signoff-1.rst>`_, whole sign-off
+     - 2026-12-20
+     - 27ec23a
+     - GDS, sign-off FAIL on drc and lvs (GDS stream fault)
+     - +18.6
+     - 0
+     - +12.0
+     - 7 congested cells at global route, cleared in detailed route
+     - drc failed on the stream fault; router 96 markers on M8 supply spacing
+     - 26,780
