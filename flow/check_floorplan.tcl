@@ -90,25 +90,35 @@ foreach inst [$block getInsts] {
 }
 set expected [dict create $bank_master 8 $state_master 1 $page_list_master 1]
 result macros:count [expr {[lsort -stride 2 $macro_counts] eq [lsort -stride 2 $expected]}] "$macro_counts"
+# Macro pins must sit on the M4 tracks, or the router finds no access point
+set m4_tracks [dict create]
+foreach y [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+  dict set m4_tracks $y 1
+}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-  set on_rows [expr {([$box yMin] - [$core yMin]) % round($row_height * $dbu) == 0 && ([$box xMin] - [$core xMin]) % round($site_width * $dbu) == 0}]
+  set on_sites [expr {([$box xMin] - [$core xMin]) % round($site_width * $dbu) == 0}]
   set pin_x 0.0
   set pins 0
+  set off_track 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set pin_box [$iterm getBBox]
     set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    if {![dict exists $m4_tracks [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]} {
+      incr off_track
+    }
     incr pins
   }
+  set on_rows [expr {$on_sites && $off_track == 0}]
   set facing_east [expr {$pins > 0 && $pin_x / $pins > ([$box xMin] + [$box xMax]) / 2.0}]
   set status [$inst getPlacementStatus]
   result macro:$name [expr {$inside && $on_rows && $facing_east && $status in {FIRM LOCKED COVER}}] \
-    [format "(%.3f, %.3f) %s %s, inside core %d, on rows %d, pins east %d" \
+    [format "(%.3f, %.3f) %s %s, inside core %d, on sites and pins on tracks %d, pins east %d" \
        [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $status $inside $on_rows $facing_east]
 }
 
