@@ -1,10 +1,10 @@
 # Clock tree of kvb, sourced by route.tcl
 #
-# Ports that meet logic directly get a buffer first. The macros' clock pins
-# are taken off the clock nets before the tree is built, so that the tree
-# builder does not give them a branch of their own that arrives early.
-# Afterwards each macro is clocked beside the leaf of the registers that feed
-# it.
+# Ports that meet logic or registers directly get a buffer first. The
+# macros' clock pins are taken off the clock nets before the tree is built,
+# so that the tree builder does not give them a branch of their own that
+# arrives early. Afterwards each macro is clocked beside the leaf of the
+# registers that feed it.
 
 set block [ord::get_db_block]
 set clock_root_buffer BUFx16f_ASAP7_75t_L
