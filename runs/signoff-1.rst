@@ -75,3 +75,14 @@ The project's own checks on the same layout:
      - pass, 0 violations over 31,442 cells
    * - every fourth M6 and M7 track free
      - pass, 0 violations over 85,479 routed nets
+   * - SLVT share
+     - pass, 1.5% of 82,100 cells
+   * - utilization of the placed design
+     - pass, 46.97%
+   * - clock skew over every sink
+     - pass, 41.3 ps at SS and 35.8 ps at FF on ``clk``
+   * - scan shift through every chain, final netlist
+     - pass, 16 chains, 21,815 flops
+   * - four-state reset, final netlist
+     - fail, ``scan_out[15:0]`` unknown in the functional mode (listed in
+       signoff/pending)
