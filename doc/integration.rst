@@ -69,7 +69,10 @@ at the block's registers, so the chip's clock tree must deliver ``clk`` to
 the block and to the abutting engines with the same insertion delay at that
 point, within the skew the chip allows for port paths.
 
-Each reset must be held low for at least three ``pclk`` periods. ``rst_n`` is
+``rst_n`` must be held low for at least two ``clk`` periods and ``presetn``
+for at least two ``pclk`` periods. A core reset may be shorter than a
+``pclk`` period: an APB access that it cuts still ends, with an error.
+``rst_n`` is
 also the ARESETn of the AXI interface and must reset the AXI slave and the
 score and value engines with the block.
 

@@ -47,18 +47,23 @@ AXI slave is reset with the same ``rst_n``, as AXI requires. The APB slave
 keeps running, and an APB access to any register but ``APB_STATUS`` during a
 core reset ends after exactly one wait state (``apb_ready`` high in the second
 access cycle) with ``apb_slverr`` = 1 and ``apb_rdata`` = 0. An
-access that was under way when the core reset asserted ends the same way and
-is never repeated after the reset.
+access that was under way when the core reset asserted ends with
+``apb_slverr`` = 1 and ``apb_rdata`` = 0 and is never repeated after the
+reset, however short the reset was: if the APB side saw the reset it ends the
+access itself, and otherwise the core, on leaving reset, answers a request
+that is still raised with an error acknowledge and does not execute it. An
+access therefore never waits for ``presetn`` to end.
 
 An APB reset (``presetn`` alone) resets the APB slave only. The core, its
 registers and its traffic continue untouched. An access whose setup phase
 falls in the last cycles of the APB reset still completes, because the slave
 decodes ``apb_sel`` and ``apb_enable`` as levels.
 
-Each reset must be held low for at least three ``pclk`` periods (30 ns),
-because the APB side samples the core reset in ``pclk``. A shorter core reset
-can end an APB access with ``apb_slverr`` after its write has landed, or leave
-the access waiting.
+``rst_n`` must be held low for at least two ``clk`` periods and ``presetn``
+for at least two ``pclk`` periods, so that the synchronizer of each reset
+samples it low. A core reset shorter than a ``pclk`` period is allowed: the
+APB side may not see it, ``APB_STATUS.CORE_RESET`` may not show it, and an
+access that it cuts ends with ``apb_slverr`` = 1 as above.
 
 After ``rst_n`` rises the core is disabled (``CTRL.ENABLE`` = 0) and
 ``desc_ready`` stays low until software sets the enable bit.
@@ -217,8 +222,12 @@ K and V streams (east)
    * - ``k_error``
      - out
      - an R beat of the page's K half that had landed when this beat was
-       read had an AXI error response. Beats land in order, so the last beat
-       of every pass carries the error of the whole half.
+       read had an AXI error response. A pass may start before its half has
+       landed, so beats read before the failing R beat landed carry 0. Once
+       set, the bit stays set on every later beat of that half, in this pass
+       and in the later passes of the page. Beats land in order, so the last
+       beat of every pass (``k_last``) carries the error of the whole half:
+       only that beat is conclusive, and an engine judges the pass there.
    * - ``k_credit``
      - in
      - one credit back in each cycle in which it is high
@@ -232,15 +241,21 @@ K and V streams (east)
 
 A pass is one query tile's read of one page half: its 32 beats in order,
 beat 0 to beat 31. Passes on the K stream come in order of page, then tile
-0 to ``tiles``. Each K pass holds a context from its first beat until its V
-pass has sent its last beat. Contexts are taken in turn: the ``n``-th K pass
-after a core reset uses context ``n mod CONTEXTS``, and waits for it to be
-free. V passes come in the order of their K passes.
+0 to ``tiles``. Each K pass holds a context from its first beat until the
+value engine has returned the credit of the last V beat of its pass, so a
+context number is never reused while a beat of its previous V pass waits
+unconsumed in the value engine. Engines may therefore keep a pass's scores
+under its context until the pass's last V beat is consumed. V credits come
+back in beat order, 32 to a pass, and the block counts them to free the
+contexts. Contexts are taken in turn: the ``n``-th K pass after a core reset
+uses context ``n mod CONTEXTS``, and waits for it to be free. V passes come in
+the order of their K passes.
 Beats of one pass may have gaps between them, and passes may follow one
 another with no gap.
 
 Each stream has a credit counter, loaded from the ``CREDITS`` register while
-``CTRL.ENABLE`` is 0. A beat takes one credit and each cycle of ``k_credit``
+``CTRL.ENABLE`` is 0 and the block is drained (``STATUS.IDLE`` = 1, which
+includes every credit of the three streams being back). A beat takes one credit and each cycle of ``k_credit``
 (``v_credit``) returns one. The number of beats sent and not yet returned
 never exceeds the programmed count. At the default of 16 and a credit that
 returns within eight cycles of its beat, a stream runs at one beat a cycle.
@@ -329,19 +344,23 @@ The block keeps, for each tile and row (64 rows), a running maximum ``m`` and
 a running sum ``l`` in FP32. A return with maximum ``t`` and sum ``s`` for a
 row gives ``m'``, ``l'``, ``a`` and ``b`` by the first rule that applies:
 
-1. The page has ``first_page`` = 1: ``m' = t``, ``l' = s``, ``a`` = 0,
+1. The page has ``first_page`` = 1 and ``t`` is minus infinity (the row is
+   fully masked on the head's first page): ``m'`` = minus infinity,
+   ``l'`` = 0, ``a`` = 0, ``b`` = 0. ``s`` is ignored. The row starts empty,
+   whatever an earlier head left in it.
+2. The page has ``first_page`` = 1: ``m' = t``, ``l' = s``, ``a`` = 0,
    ``b`` = 1.
-2. ``t`` is minus infinity (every score of the row masked): ``m' = m``,
+3. ``t`` is minus infinity (every score of the row masked): ``m' = m``,
    ``l' = l``, ``a`` = 1, ``b`` = 0.
-3. ``m`` is minus infinity: ``m' = t``, ``l' = s``, ``a`` = 0, ``b`` = 1.
-4. ``m >= t``: ``m' = m``, ``a`` = 1, ``b = p(d)``.
-5. ``m < t``: ``m' = t``, ``a = p(d)``, ``b`` = 1.
+4. ``m`` is minus infinity: ``m' = t``, ``l' = s``, ``a`` = 0, ``b`` = 1.
+5. ``m >= t``: ``m' = m``, ``a`` = 1, ``b = p(d)``.
+6. ``m < t``: ``m' = t``, ``a = p(d)``, ``b`` = 1.
 
 Here ``d = -|m - t|``, with ``m - t`` an FP32 subtraction rounded to nearest
 even. The new sum is ``l' = l * a + s * b``, where the product with a factor
 of 1 is exact, a product with ``p(d)`` is an FP32 multiplication and the sum
-is an FP32 addition, both rounded to nearest even. In rules 1 and 3 ``l'`` is
-``s`` exactly, and in rule 2 it is ``l``. The sign of ``s`` is taken as 0.
+is an FP32 addition, both rounded to nearest even. In rule 1 ``l'`` is 0, in
+rules 2 and 4 it is ``s`` exactly, and in rule 3 it is ``l``. The sign of ``s`` is taken as 0.
 Subnormal inputs are read as zero. Each operation rounds its result to 24 bits
 as if the exponent range were unbounded, and a rounded result below 2**-126 is
 written as zero, so the product is flushed before the addition. A result too
@@ -412,7 +431,10 @@ nothing.
      - 0 ``ENABLE``
      - RW
      - 0
-     - takes descriptors when 1; credit counters load while 0
+     - takes descriptors when 1. Clearing it stops new descriptors only:
+       the descriptors in the page list and the pages in the ring are read,
+       streamed and retired as usual. The credit counters load while it is 0
+       and ``STATUS.IDLE`` is 1
    * - 0x004
      - ``STATUS``
      - 0 ``AXI_RESP``, 1 ``AXI_STRAY``, 2 ``RETURN_TAG``
@@ -424,8 +446,9 @@ nothing.
      - 8 ``IDLE``
      - RO
      - 1
-     - page list and ring empty and no read outstanding. The last beats of
-       a page may still be in the five-cycle read pipeline.
+     - page list and ring empty, no read outstanding, and every K, V and
+       rescale credit back (each counter at the count that it last loaded).
+       No beat or row is then in the block or in an engine
    * - 0x008
      - ``CREDITS``
      - 7:0 ``K``, 15:8 ``V``, 23:16 ``RESCALE``
@@ -464,9 +487,12 @@ nothing.
      - in ``pclk``: the core is in reset. Never ends with an error.
 
 Writes to ``CREDITS`` while ``CTRL.ENABLE`` is 1 change the register and not
-the counters. Software clears ``ENABLE`` only when ``STATUS.IDLE`` is 1 and
-every credit has come back. Clearing it earlier stops new descriptors, lets the
-ring finish, and leaves the counters undefined.
+the counters. To change a setting during traffic, software clears ``ENABLE``,
+waits for ``STATUS.IDLE`` = 1, writes the setting and sets ``ENABLE`` again.
+Clearing ``ENABLE`` at any time is safe: the accepted pages drain, the
+counters keep counting the beats of those pages and their returned credits,
+and they load from ``CREDITS`` only once every credit is back. Setting
+``ENABLE`` again before ``STATUS.IDLE`` is 1 keeps the counters as they are.
 
 Scan (north)
 ------------
@@ -486,10 +512,12 @@ Scan (north)
      - first scan input of chains 0 to 15, read only while ``scan_en`` is 1
    * - ``scan_out[15:0]``
      - out
-     - last flop of chains 0 to 15, defined only while ``scan_en`` is 1
+     - last flop of chains 0 to 15 while ``scan_en`` is 1, and 0 while it
+       is 0
 
 In the functional mode ``scan_en`` is held at 0, ``scan_in`` is ignored and
-``scan_out`` carries no meaning. In the shift mode both clocks run at 10 ns
+``scan_out`` is 0, because each chain reaches its output through an AND gate
+with ``scan_en``. In the shift mode both clocks run at 10 ns
 and every scan port is timed to 4 ns of that period. Fifteen chains hold the
 ``clk`` flops and one holds the ``pclk`` flops. The flops of ASAP7's scan cell
 drive only an inverted output, so a chain may invert the data that it
@@ -516,10 +544,19 @@ Where requests meet
      - ends after one wait state with ``apb_slverr`` = 1 and ``apb_rdata`` = 0,
        whatever the address
        (``APB_STATUS`` aside).
-   * - APB access cut by a core reset
-     - ends with ``apb_slverr`` = 1; the write may or may not have reached the
-       register before the reset, which clears it anyway. It is never
-       repeated afterwards.
+   * - APB access cut by a core reset, of any length
+     - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0; the write may or
+       may not have reached the register before the reset, which clears it
+       anyway. It is never repeated afterwards. If the APB side did not see
+       the reset, the core's error acknowledge ends the access.
+   * - ``CTRL.ENABLE`` cleared while pages are in flight
+     - descriptors stop; accepted pages drain; credit counters load only
+       when ``STATUS.IDLE`` is 1.
+   * - a context's V beats still in the value engine when its number comes
+       round again
+     - the next K pass on that context waits until their credits are back.
+   * - a head's first page with a fully masked row
+     - the row starts empty (rule 1 of the online-softmax update).
    * - APB setup phase in the first ``pclk`` cycle after ``presetn`` rises
      - completes normally.
    * - R beat with no read outstanding

@@ -39,7 +39,9 @@ its head. The page's life in the block runs as follows.
    port at once.
 6. Once all 16 rescale rows of the pass have left, its V pass becomes
    eligible. It reads the 32 V beats of the slot and sends them on the ``v_``
-   port, and the context is freed.
+   port. The context is freed once the value engine has returned the credit
+   of the pass's last V beat, so that no beat of the pass is still waiting in
+   the engine when its context number is taken again.
 7. When the V passes of every tile of the head slot have been granted, the
    slot retires and the ring's head moves on.
 
@@ -204,14 +206,16 @@ Passes, contexts and page time
 
 K passes run in order of page and then tile. Pass ``n`` since the core reset
 takes context ``n mod CONTEXTS``. Because V passes run in the order of the K
-passes and a context is freed when its V pass has been granted in full,
-contexts come free in the same order, and taking them in turn never waits
+passes, V credits come back in beat order, and a context is freed when the
+credit of its pass's 32nd V beat is back, contexts come free in the same
+order, and taking them in turn never waits
 longer than taking any free one would.
 
-A context is held from the first K grant of its pass to the last V grant. We
-call that time the hold time ``H``. It is the sum of the steps below, with
-the score engine latency ``S`` counted from the last K beat at the port to
-the first return.
+A context is held from the first K grant of its pass until the credit of its
+last V beat is back. We call that time the hold time ``H``. It is the sum of
+the steps below, with the score engine latency ``S`` counted from the last K
+beat at the port to the first return, and the value engine's credit latency
+``C`` counted from a V beat at the port to its credit.
 
 .. list-table:: Context hold time
    :header-rows: 1
@@ -232,8 +236,10 @@ the first return.
      - 1
    * - V pass
      - 32
+   * - last V beat through the read pipeline, and its credit back
+     - 5 + ``C``
    * - total ``H``
-     - 100 + ``S``
+     - 105 + ``S`` + ``C``
 
 Each page needs one pass per tile, and ``CONTEXTS`` passes are in flight at
 once. The steady page time with four tiles a page is therefore the larger of
@@ -278,10 +284,13 @@ the fill port's 128 cycles and ``4H / CONTEXTS``.
      - 128
      - 128 to 129
 
-The plan counted 12 update stages and a hold time of 97 + ``S``. The RTL has
-14 stages and registers each return once before the pipeline, so ``H`` is
-100 + ``S``, and the table above, made with the planned figure, is three cycles
-optimistic where ``4H / CONTEXTS`` sets the pace.
+The plan counted 12 update stages and a hold time of 97 + ``S``, ending at
+the last V grant. The RTL has 14 stages and registers each return once before
+the pipeline, and a context is held until the last V credit is back (see
+"Passes and contexts" in the review table), so ``H`` is 105 + ``S`` + ``C``.
+The table above, made with the planned figure, is optimistic by
+(8 + ``C``) * 4 / ``CONTEXTS`` cycles where ``4H / CONTEXTS`` sets the pace;
+at eight contexts that is only where ``S`` + ``C`` exceeds about 150.
 
 With four contexts the fill port sets the pace while ``H`` is at most 128, so
 ``S`` may be at most 28. With the chosen eight contexts it sets the pace up
@@ -320,7 +329,14 @@ first page ``m`` is still minus infinity, and a fully masked row also has
 ``t`` at minus infinity, so ``m - t`` would be NaN and would stay in the row
 for the rest of the head. The first page therefore writes ``m' = t`` and
 ``l' = s`` without a subtraction, a masked row keeps its state, and ``2^d``
-is 0 below -126.
+is 0 below -126. A row that is fully masked on the first page meets both the
+first-page rule and the masked-row rule; neither serves, since keeping the
+state would carry the previous head's sum and output into the new head, and
+``s`` of an all-masked row is not defined. That case has a rule of its own
+ahead of the others: the row starts empty (``m'`` minus infinity, ``l'`` 0,
+``a`` and ``b`` both 0, ``s`` ignored). A later page of the head with a finite
+``t`` then finds ``m`` at minus infinity and starts the row from ``t`` and
+``s``.
 
 Rows of a tile are started afresh only by a page with ``first_page`` set.
 A head's first page must therefore be read by every tile that later pages of
@@ -742,6 +758,13 @@ checks against ``tests/cases/softmax_vectors.hex``.
        waiting.
    * - masked rows
      - ``t`` at minus infinity on a first page and on a later page.
+   * - second review (``test=review``)
+     - The cases of the second plan review: a row fully masked on a head's
+       first page after a head that left state in it; a core reset shorter
+       than a ``pclk`` period during an APB access; ``CTRL.ENABLE`` cleared
+       and set again during traffic with the engines stalled; V beats of a
+       pass still unconsumed when its context comes round again; an AXI
+       error on a late R beat of a K half while its first pass streams.
    * - APB registers
      - Every register with its reset value, W1C bits, unlisted addresses,
        and credits reprogrammed before the enable.
