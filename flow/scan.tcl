@@ -141,7 +141,9 @@ proc strip_order {flops} {
 # to the other scan ports from west to east.
 proc stitch_scan_chains {chain_file} {
   global scan_chains
+  set db [ord::get_db]
   set block [ord::get_db_block]
+  set scan_enable [port_net $block scan_en]
 
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -206,7 +208,20 @@ proc stitch_scan_chains {chain_file} {
       incr position
     }
 
-    # A port buffer on the scan output is kept and fed from the last flop.
+    # The last flop reaches scan_out through an AND with scan_en, so that the
+    # port is 0 in the functional mode, as the RTL's constant is, and never
+    # shows the unreset chain flop to the chip.
+    set last_flop [lindex $flops end]
+    regexp {_(ASAP7_75t_[A-Z]+)$} [[$last_flop getMaster] getName] -> suffix
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_$suffix] "scan_out_gate_$index"]
+    $gate setLocation [[$last_flop getBBox] xMin] [[$last_flop getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    connect_pin $gate A $previous
+    connect_pin $gate B $scan_enable
+    set previous [odb::dbNet_create $block "scan_out_gated_$index"]
+    connect_pin $gate Y $previous
+
+    # A port buffer on the scan output is kept and fed from the gate.
     # Any other driver, a tie cell from the RTL's constant, is cut away.
     set output [$block findBTerm "scan_out\[$index\]"]
     set old_net [$output getNet]
