@@ -68,3 +68,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 7 congested cells at global route, cleared in detailed route
      - drc failed on the stream fault; router 96 markers on M8 supply spacing
      - 26,780
+   * - `signoff-decks <signoff-decks.rst>`_, drc and lvs alone
+     - 2026-12-20
+     - f8176a1 (layout of 27ec23a)
+     - GDS streamed again, drc and lvs pass
+     -
+     -
+     -
+     -
+     - 0 judged (110 of 546 windows)
+     -
