@@ -99,6 +99,9 @@ module kvb
 
   // Registers
   logic                                enable;
+  logic                                credit_load;
+  logic                                credits_drained;
+  logic                                rescale_drained;
   logic [7:0]                          k_credit_count;
   logic [7:0]                          v_credit_count;
   logic [7:0]                          rescale_credit_count;
@@ -188,6 +191,8 @@ module kvb
   logic [CONTEXTS-1:0]                 context_row_ready;
   logic [CONTEXTS-1:0]                 context_eligible;
   logic [CONTEXTS-1:0][95:0]           context_read_data;
+  logic                                context_release;
+  logic [CONTEXT_BITS-1:0]             release_context;
 
   // Returns and rescale rows
   logic                                return_valid;
@@ -263,6 +268,7 @@ module kvb
     .response_rdata       (response_rdata),
     .response_error       (response_error),
     .enable               (enable),
+    .credit_load          (credit_load),
     .k_credit_count       (k_credit_count),
     .v_credit_count       (v_credit_count),
     .rescale_credit_count (rescale_credit_count),
@@ -365,6 +371,7 @@ module kvb
     .v_error_mark       (v_error_mark),
     .reads_outstanding  (reads_outstanding),
     .queue_empty        (descriptor_count == 8'd0 && !head_valid),
+    .credits_drained    (credits_drained && rescale_drained),
     .page_count         (page_count),
     .page_retired       (page_retired),
     .idle               (idle)
@@ -376,11 +383,12 @@ module kvb
   ) u_grant (
     .clk                (clk),
     .reset              (core_reset),
-    .enable             (enable),
+    .credit_load        (credit_load),
     .k_credit_count     (k_credit_count),
     .v_credit_count     (v_credit_count),
     .k_credit           (k_credit),
     .v_credit           (v_credit),
+    .credits_drained    (credits_drained),
     .slot_startable     (slot_startable),
     .slot_tiles         (slot_tiles),
     .slot_first_page    (slot_first_page),
@@ -399,6 +407,8 @@ module kvb
     .context_slot       (context_slot),
     .context_tile       (context_tile),
     .context_last_page  (context_last_page),
+    .context_release    (context_release),
+    .release_context    (release_context),
     .k_start            (k_start),
     .k_start_context    (k_start_context),
     .k_start_slot       (k_start_slot),
@@ -444,6 +454,7 @@ module kvb
       .k_finished          (k_pass_done && k_grant_context == CONTEXT_BITS'(index)),
       .v_started           (v_start && v_start_context == CONTEXT_BITS'(index)),
       .v_finished          (v_pass_done && v_grant_context == CONTEXT_BITS'(index)),
+      .released            (context_release && release_context == CONTEXT_BITS'(index)),
       .update_write        (update_valid && update_context == CONTEXT_BITS'(index)),
       .update_row          (update_row),
       .update_data         (update_data),
@@ -466,7 +477,7 @@ module kvb
   ) u_return (
     .clk                  (clk),
     .reset                (core_reset),
-    .enable               (enable),
+    .credit_load          (credit_load),
     .score_valid          (score_valid),
     .score_ready          (score_ready_q),
     .score_data           (score_data),
@@ -493,6 +504,7 @@ module kvb
     .rows_finished        (rows_finished),
     .rescale_credit_count (rescale_credit_count),
     .rescale_credit       (rescale_credit),
+    .rescale_drained      (rescale_drained),
     .rescale_valid        (rescale_valid_q),
     .rescale_context      (rescale_context),
     .rescale_tile         (rescale_tile),

@@ -1,8 +1,8 @@
 // APB slave in pclk, reaching the core registers by a four-phase handshake.
-// An access is taken from the apb_sel and apb_enable levels, raises request with
-// its address and data held, and ends once the synchronized acknowledge is seen,
-// with the response sampled then. While the core is in reset, or when it enters
-// reset during the access, the access ends at once with an error.
+// An access raises request from its setup phase on, with its address and data held,
+// and ends once the synchronized acknowledge is seen, with the response sampled then.
+// While the core is in reset, or when it enters reset during the access, the access
+// ends at once with an error.
 module kvb_apb
   import kvb_pkg::*;
 (
@@ -29,10 +29,12 @@ module kvb_apb
   logic presetn_sync;
   logic rst_n_sync;
   logic acknowledge_sync;
+  logic acknowledged;
   logic apb_reset;
   logic core_reset;
   logic ready;
   logic access;
+  logic selected;
   logic status_access;
 
   // Synchronizers
@@ -57,10 +59,21 @@ module kvb_apb
     .out   (acknowledge_sync)
   );
 
+  // The access ends one edge after the acknowledge is seen, so that a core reset that
+  // asserts before the acknowledge reaches pclk is seen no later than the acknowledge,
+  // now that the request rises an edge earlier.
+  always_ff @(posedge pclk) begin
+    acknowledged <= acknowledge_sync;
+  end
+
   assign apb_reset = ~presetn_sync;
   assign core_reset = ~rst_n_sync;
 
-  // Access decode
+  // Access decode. The request rises on apb_sel alone, because the address and data
+  // are valid from the setup phase on, and a core reset that falls between the setup
+  // edge and the first access edge then finds the request raised and answers it with
+  // an error.
+  assign selected = apb_sel & ~ready;
   assign access = apb_sel & apb_enable & ~ready;
   assign status_access = apb_addr[11:2] == REG_APB_STATUS[11:2];
 
@@ -72,22 +85,20 @@ module kvb_apb
     end else begin
       ready <= 1'b0;
       if (request) begin
-        if (core_reset || acknowledge_sync) begin
+        if (core_reset || acknowledged) begin
           request <= 1'b0;
           ready <= 1'b1;
         end
-      end else if (access) begin
-        if (status_access || core_reset) begin
-          ready <= 1'b1;
-        end else if (!acknowledge_sync) begin
-          request <= 1'b1;
-        end
+      end else if (access && (status_access || core_reset)) begin
+        ready <= 1'b1;
+      end else if (selected && !status_access && !core_reset && !acknowledge_sync) begin
+        request <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (request && acknowledge_sync && !core_reset) begin
+    if (request && acknowledged && !core_reset) begin
       apb_rdata <= response_rdata;
       apb_slverr <= response_error;
     end else begin

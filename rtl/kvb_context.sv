@@ -1,7 +1,8 @@
-// One query-tile context, held from the start of a K pass until its V pass is granted.
-// It records the slot and tile of its pass, counts the updated rescale rows that wait
-// to be sent, and becomes eligible for its V pass once the K pass is over and all 16
-// rows have left. The rescale rows sit in a 16-row buffer with a clock gate per row.
+// One query-tile context, held from the start of a K pass until the last V credit of
+// its pass is back. It records the slot and tile of its pass, counts the updated
+// rescale rows that wait to be sent, and becomes eligible for its V pass once the K
+// pass is over and all 16 rows have left. The rescale rows sit in a 16-row buffer
+// with a clock gate per row.
 module kvb_context
   import kvb_pkg::*;
 (
@@ -18,6 +19,7 @@ module kvb_context
   input  logic        k_finished,
   input  logic        v_started,
   input  logic        v_finished,
+  input  logic        released,
 
   // Rescale rows
   input  logic        update_write,
@@ -42,7 +44,8 @@ module kvb_context
     K_PASS,
     RESCALE,
     V_ELIGIBLE,
-    V_PASS
+    V_PASS,
+    V_DRAIN
   } state_t;
 
   state_t                              state;
@@ -83,10 +86,15 @@ module kvb_context
           end
         end
         V_PASS: begin
-          if (v_finished && allocate) begin
+          if (v_finished) begin
+            state <= V_DRAIN;
+          end
+        end
+        V_DRAIN: begin
+          if (released && allocate) begin
             state <= K_PASS;
             rows_done <= 1'b0;
-          end else if (v_finished) begin
+          end else if (released) begin
             state <= FREE;
           end
         end
@@ -143,7 +151,9 @@ module kvb_context
 
   // Checks
   allocate_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    allocate |-> state == FREE || (state == V_PASS && v_finished));
+    allocate |-> state == FREE || (state == V_DRAIN && released));
+  release_after_v_pass: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    released |-> state == V_DRAIN);
   update_while_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     update_write |-> state inside {K_PASS, RESCALE});
   rows_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -1,6 +1,7 @@
 // Bank grant and pass sequencing for the K stream, the V stream and the fill write.
 // The K stream runs passes in order of slot and tile, taking a free context for each,
-// and the V stream runs them in the same order once a context is eligible. A read is
+// and the V stream runs them in the same order once a context is eligible. A context
+// is freed when the 32nd V credit of its pass is back, counted in beat order. A read is
 // granted when its beat has landed and its stream holds a credit, and reads always win
 // over the write, which then goes in the next cycle. Both conditions are registered
 // flags worked out a cycle ahead, so the grant itself is a single gate.
@@ -11,13 +12,14 @@ module kvb_grant
 ) (
   input  logic                         clk,
   input  logic                         reset,
-  input  logic                         enable,
+  input  logic                         credit_load,
 
   // Credits
   input  logic [7:0]                   k_credit_count,
   input  logic [7:0]                   v_credit_count,
   input  logic                         k_credit,
   input  logic                         v_credit,
+  output logic                         credits_drained,
 
   // Ring
   input  logic [SLOTS-1:0]             slot_startable,
@@ -42,6 +44,8 @@ module kvb_grant
   input  logic [CONTEXTS-1:0][1:0]     context_slot,
   input  logic [CONTEXTS-1:0][1:0]     context_tile,
   input  logic [CONTEXTS-1:0]          context_last_page,
+  output logic                         context_release,
+  output logic [CONTEXT_BITS-1:0]      release_context,
 
   // K pass events
   output logic                         k_start,
@@ -87,6 +91,11 @@ module kvb_grant
 
   logic                    k_credit_available;
   logic                    v_credit_available;
+  logic                    k_drained;
+  logic                    v_drained;
+  logic                    v_credit_back;
+  logic [4:0]              v_credits_back;
+  logic                    v_credit_last;
 
   logic                    k_active;
   logic [4:0]              k_beat;
@@ -126,22 +135,54 @@ module kvb_grant
   kvb_credit u_k_credit (
     .clk           (clk),
     .reset         (reset),
-    .enable        (enable),
+    .load          (credit_load),
     .initial_count (k_credit_count),
     .credit        (k_credit),
     .take          (k_grant),
-    .available     (k_credit_available)
+    .available     (k_credit_available),
+    .drained       (k_drained)
   );
 
   kvb_credit u_v_credit (
     .clk           (clk),
     .reset         (reset),
-    .enable        (enable),
+    .load          (credit_load),
     .initial_count (v_credit_count),
     .credit        (v_credit),
     .take          (v_grant),
-    .available     (v_credit_available)
+    .available     (v_credit_available),
+    .drained       (v_drained)
   );
+
+  assign credits_drained = k_drained && v_drained;
+
+  // Context release. V credits come back in beat order, 32 to a pass, so every 32nd
+  // one ends the oldest V pass that still has beats out. The count is never reloaded:
+  // it stays on a pass boundary, because the credit counters load only when every
+  // credit is back and a core reset clears both.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      v_credit_back <= 1'b0;
+      v_credits_back <= '0;
+      v_credit_last <= 1'b0;
+    end else begin
+      v_credit_back <= v_credit;
+      if (v_credit_back) begin
+        v_credits_back <= v_credits_back + 5'd1;
+        v_credit_last <= v_credits_back == 5'd30;
+      end
+    end
+  end
+
+  assign context_release = v_credit_back && v_credit_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_context <= '0;
+    end else if (context_release) begin
+      release_context <= next_context(release_context);
+    end
+  end
 
   // K read
   assign k_grant = k_active && k_landed_ok && k_credit_available;
@@ -165,9 +206,9 @@ module kvb_grant
   assign k_start_slot = k_active ? follow_slot : k_slot;
   assign k_start_tile = k_active ? follow_tile : k_tile;
   assign pending_ready = k_start_tile != 2'd0 || slot_startable[k_start_slot];
-  // Contexts are taken and freed in the same order, so the one that a finishing V
-  // pass frees is the next to be taken, in the same cycle.
-  assign context_available = contexts_in_use != ALL_CONTEXTS || v_pass_done;
+  // Contexts are taken and freed in the same order, so the one that a returning V
+  // credit frees is the next to be taken, in the same cycle.
+  assign context_available = contexts_in_use != ALL_CONTEXTS || context_release;
   assign k_start = (!k_active || k_pass_done) && pending_ready && context_available;
   assign k_start_context = allocate_pointer;
   assign k_start_first_page = slot_first_page[k_start_slot];
@@ -214,9 +255,9 @@ module kvb_grant
   always_ff @(posedge clk) begin
     if (reset) begin
       contexts_in_use <= '0;
-    end else if (k_start && !v_pass_done) begin
+    end else if (k_start && !context_release) begin
       contexts_in_use <= contexts_in_use + 4'd1;
-    end else if (v_pass_done && !k_start) begin
+    end else if (context_release && !k_start) begin
       contexts_in_use <= contexts_in_use - 4'd1;
     end
   end
@@ -288,5 +329,43 @@ module kvb_grant
     contexts_in_use <= ALL_CONTEXTS);
   v_pass_follows_k: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     v_start |-> contexts_in_use != 4'd0);
+  release_when_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    context_release |-> contexts_in_use != 4'd0);
+
+  // Check state, counted apart from the release logic above: V beats granted and V
+  // credits seen at the port since the reset, the beat count at which each
+  // context's last V pass ended, and whether a context's pass has yet to end its V
+  // pass. A K pass may start on a context only once that V pass has ended and the
+  // credits have caught up with its count.
+  logic [15:0]                     check_beats_sent;
+  logic [15:0]                     check_credits_back;
+  logic [POINTER_VALUES-1:0][15:0] check_pass_end;
+  logic [POINTER_VALUES-1:0]       check_pass_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_beats_sent <= '0;
+      check_credits_back <= '0;
+      check_pass_end <= '0;
+      check_pass_open <= '0;
+    end else begin
+      if (v_grant) begin
+        check_beats_sent <= check_beats_sent + 16'd1;
+      end
+      if (v_credit) begin
+        check_credits_back <= check_credits_back + 16'd1;
+      end
+      if (v_pass_done) begin
+        check_pass_end[v_context] <= check_beats_sent + 16'd1;
+        check_pass_open[v_context] <= 1'b0;
+      end
+      if (k_start) begin
+        check_pass_open[k_start_context] <= 1'b1;
+      end
+    end
+  end
+
+  k_start_after_v_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    k_start |-> !check_pass_open[k_start_context] && $signed(check_credits_back - check_pass_end[k_start_context]) >= 0);
 
 endmodule

@@ -1,8 +1,10 @@
 // Core register file, reached from pclk by a four-phase request and acknowledge.
 // A new request is taken once it is seen high through the synchronizer, the
 // access is done in that cycle, and acknowledge stays high with the response held
-// until the request falls. After a core reset a request is ignored until it has
-// been seen low, so an access cut by the reset is never repeated.
+// until the request falls. A request that is high when the core leaves reset, or
+// that rises in the first cycles after it, belongs to an access cut by the reset: it
+// gets an error acknowledge and is never executed, so the access ends even when the
+// pclk side never saw the reset.
 module kvb_regs
   import kvb_pkg::*;
 #(
@@ -20,6 +22,7 @@ module kvb_regs
   output logic [31:0] response_rdata,
   output logic        response_error,
   output logic        enable,
+  output logic        credit_load,
   output logic [7:0]  k_credit_count,
   output logic [7:0]  v_credit_count,
   output logic [7:0]  rescale_credit_count,
@@ -37,6 +40,10 @@ module kvb_regs
   logic        request_sync;
   logic        armed;
   logic        access;
+  logic        stale;
+  logic [5:0]  settle_count;
+  logic        armable;
+  logic        settled;
   logic        write_access;
   logic [9:0]  word;
   logic [2:0]  status;
@@ -55,17 +62,39 @@ module kvb_regs
 
   // Handshake
   assign access = armed & request_sync & ~acknowledge;
+  assign stale = settled & ~armed & request_sync & ~acknowledge;
   assign write_access = access & request_write;
+
+  // The handshake arms only 16 cycles after the reset, once the request has been
+  // seen low. The pclk side raises the request at the first pclk edge of an access,
+  // up to a pclk period after its setup began, so an access whose setup phase a short
+  // reset fell into may raise it up to about 10 cycles after the core left reset. A
+  // reset that the pclk side saw holds off new requests for about 20 cycles, so those
+  // are never refused.
+  // A request still unarmed after 40 cycles gets the error acknowledge. By then the
+  // pclk side has sampled any response that it took from an acknowledge before the
+  // reset (three pclk edges at most), so the error response never changes under it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= '0;
+      armable <= 1'b0;
+      settled <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 6'd1;
+      armable <= armable | settle_count == 6'd14;
+      settled <= settle_count == 6'd38;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (!request_sync) begin
+      if (armable && !request_sync) begin
         armed <= 1'b1;
       end
-      if (access) begin
+      if (access || stale) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
@@ -111,6 +140,9 @@ module kvb_regs
     if (access) begin
       response_rdata <= read_data;
       response_error <= ~address_valid;
+    end else if (stale) begin
+      response_rdata <= 32'd0;
+      response_error <= 1'b1;
     end
   end
 
@@ -151,6 +183,10 @@ module kvb_regs
     end
   end
 
+  // Credit counters load only while disabled and drained, so that a disable during
+  // traffic never hands out credits that the engines still hold.
+  assign credit_load = ~enable & idle;
+
   // Retired pages
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -159,5 +195,10 @@ module kvb_regs
       retired <= retired + 32'd1;
     end
   end
+
+  // The response changes only while acknowledge is low, so the pclk side never
+  // samples it as it changes.
+  response_under_low_acknowledge: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    access || stale |-> !acknowledge);
 
 endmodule

@@ -11,7 +11,7 @@ module kvb_return
 ) (
   input  logic                         clk,
   input  logic                         reset,
-  input  logic                         enable,
+  input  logic                         credit_load,
 
   // Score return port
   input  logic                         score_valid,
@@ -50,6 +50,7 @@ module kvb_return
   // Rescale port
   input  logic [7:0]                   rescale_credit_count,
   input  logic                         rescale_credit,
+  output logic                         rescale_drained,
   output logic                         rescale_valid,
   output logic [CONTEXT_BITS-1:0]      rescale_context,
   output logic [1:0]                   rescale_tile,
@@ -154,11 +155,12 @@ module kvb_return
   kvb_credit u_rescale_credit (
     .clk           (clk),
     .reset         (reset),
-    .enable        (enable),
+    .load          (credit_load),
     .initial_count (rescale_credit_count),
     .credit        (rescale_credit),
     .take          (row_sent),
-    .available     (rescale_available)
+    .available     (rescale_available),
+    .drained       (rescale_drained)
   );
 
   assign row_waiting = row_ready_padded[send_context];

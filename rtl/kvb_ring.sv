@@ -47,6 +47,7 @@ module kvb_ring
   // Status
   input  logic                  reads_outstanding,
   input  logic                  queue_empty,
+  input  logic                  credits_drained,
   output logic [2:0]            page_count,
   output logic                  page_retired,
   output logic                  idle
@@ -117,7 +118,7 @@ module kvb_ring
         page_count <= page_count - 3'd1;
       end
       page_retired <= retire;
-      idle <= page_count == 3'd0 && !reserve && !reads_outstanding && queue_empty;
+      idle <= page_count == 3'd0 && !reserve && !reads_outstanding && queue_empty && credits_drained;
     end
   end
 

@@ -119,6 +119,7 @@ module kvb_softmax
 
   logic        restart_3;
   logic        keep_3;
+  logic        empty_3;
   logic [31:0] old_max_3;
   logic [30:0] old_sum_3;
   logic [31:0] max_3;
@@ -127,17 +128,19 @@ module kvb_softmax
   always_ff @(posedge gated_clk) begin
     restart_3 <= first_page_2 || (!max_masked_2 && (state[31:0] == NEGATIVE_INFINITY));
     keep_3 <= !first_page_2 && max_masked_2;
+    empty_3 <= first_page_2 && max_masked_2;
     old_max_3 <= running_max;
     old_sum_3 <= running_sum;
     max_3 <= max_2;
-    sum_3 <= sum_2;
+    sum_3 <= (first_page_2 && max_masked_2) ? 31'd0 : sum_2;
   end
 
   // A first page, or a row still at minus infinity, restarts from the return, and a
   // fully masked return keeps the row. Otherwise the larger maximum wins and p scales
   // the sum of the other: the new one when m >= t (scale_new), the old one when m < t
   // (scale_old). Restarting and keeping put a zero into the multiplier, so that l' is
-  // s or l exactly.
+  // s or l exactly. A fully masked row on a first page restarts empty: its sum was
+  // zeroed above, so l' is +0, and empty forces b to 0 at the output.
   logic        keep_max;
   logic        scale_new;
   logic        scale_old;
@@ -149,6 +152,7 @@ module kvb_softmax
   logic [30:0] multiplicand [4:9];
   logic [30:0] addend [4:12];
   logic        keep [4:13];
+  logic        empty [4:13];
   logic        scale_new_q [4:13];
   logic        scale_old_q [4:13];
 
@@ -163,6 +167,7 @@ module kvb_softmax
     end
     addend[4] <= keep_max ? old_sum_3 : sum_3;
     keep[4] <= keep_3;
+    empty[4] <= empty_3;
     scale_new_q[4] <= scale_new;
     scale_old_q[4] <= scale_old;
     for (int stage = 5; stage <= LATENCY; stage++) begin
@@ -176,6 +181,7 @@ module kvb_softmax
     end
     for (int stage = 5; stage <= 13; stage++) begin
       keep[stage] <= keep[stage-1];
+      empty[stage] <= empty[stage-1];
       scale_new_q[stage] <= scale_new_q[stage-1];
       scale_old_q[stage] <= scale_old_q[stage-1];
     end
@@ -232,7 +238,7 @@ module kvb_softmax
     end
     if (scale_new_q[13]) begin
       scale_b <= {1'b0, power_q[13]};
-    end else if (keep[13]) begin
+    end else if (keep[13] || empty[13]) begin
       scale_b <= '0;
     end else begin
       scale_b <= ONE;
