@@ -71,7 +71,8 @@
       "+test=apb_reset +seed=6",
       "+test=errors +seed=7",
       "+test=softmax +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=review +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ RESPONSE_SLVERR = 2
 # Page time terms, in cycles of clk
 FILL_CYCLES_PER_PAGE = 128
 READ_LATENCY = 5
-UPDATE_LATENCY = 12
+UPDATE_LATENCY = 15
 
 
 @dataclass(frozen=True)
@@ -102,6 +102,32 @@ class Result:
     return_tag: bool = False
     retired: int = 0
     state: dict = field(default_factory=dict)
+    credits_before: list = field(default_factory=list)
+
+
+def credits_before_pass(number, contexts):
+    """V credits that must be back before K pass number may start.
+
+    A context is held until the credit of its pass's last V beat is back, and
+    V credits come back in beat order, so pass n waits for every V beat of
+    pass n - CONTEXTS and of the passes before it.
+    """
+    return BEATS_PER_HALF * max(0, number - contexts + 1)
+
+
+def context_violations(events, contexts):
+    """K pass starts in a port trace that take a context still held.
+
+    events holds ("k_first", pass number) and ("v_credit",) in port order.
+    """
+    credits = 0
+    violations = []
+    for event in events:
+        if event[0] == "v_credit":
+            credits += 1
+        elif credits < credits_before_pass(event[1], contexts):
+            violations.append(event[1])
+    return violations
 
 
 def tagged_returns(pass_, values):
@@ -153,6 +179,7 @@ def run(descriptors, read_beat, score, contexts=4, cache=0x3, protection=0, stat
         for tile in range(descriptor.tiles):
             pass_ = Pass(len(result.passes), page, tile, len(result.passes) % contexts)
             result.passes.append(pass_)
+            result.credits_before.append(credits_before_pass(pass_.number, contexts))
             for j, data in enumerate(k_data):
                 result.k_beats.append(StreamBeat(data, pass_.context, tile, j == 0,
                                                  j == BEATS_PER_HALF - 1, k_error))
@@ -201,22 +228,22 @@ def run(descriptors, read_beat, score, contexts=4, cache=0x3, protection=0, stat
 
 # Throughput estimate
 
-def hold_cycles(score_latency, update_latency=UPDATE_LATENCY):
-    """Cycles that a context is held, from its first K grant to its last V grant."""
+def hold_cycles(score_latency, credit_latency=0, update_latency=UPDATE_LATENCY):
+    """Cycles that a context is held, from its first K grant until the credit of its last V beat."""
     send_and_eligible = 1
     return (BEATS_PER_HALF + READ_LATENCY + score_latency + (ROWS_PER_TILE - 1)
-            + update_latency + send_and_eligible + BEATS_PER_HALF)
+            + update_latency + send_and_eligible + BEATS_PER_HALF + READ_LATENCY + credit_latency)
 
 
-def page_cycles(score_latency, contexts=4, tiles=4, update_latency=UPDATE_LATENCY):
+def page_cycles(score_latency, contexts=4, tiles=4, credit_latency=0, update_latency=UPDATE_LATENCY):
     """Steady-state cycles a page, limited by the fill port or by the contexts."""
-    hold = hold_cycles(score_latency, update_latency)
+    hold = hold_cycles(score_latency, credit_latency, update_latency)
     return max(FILL_CYCLES_PER_PAGE, tiles * BEATS_PER_HALF, tiles * hold / contexts)
 
 
 def main():
     latencies = (16, 24, 28, 32, 48, 64)
-    print("page cycles at four tiles a page, by score latency S (columns) and CONTEXTS (rows)")
+    print("page cycles at four tiles a page, by score latency S (columns) and CONTEXTS (rows), V credit latency 0")
     print("CONTEXTS " + " ".join(f"{s:>6}" for s in latencies))
     for contexts in range(2, 9):
         print(f"{contexts:>8} " + " ".join(f"{page_cycles(s, contexts):6.0f}" for s in latencies))

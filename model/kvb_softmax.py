@@ -208,7 +208,14 @@ def update(m_bits, l_bits, t_bits, s_bits, first_page):
     t_bits = flush(t_bits & MASK32)
     s_bits = flush(s_bits & MASK32 & ~SIGN_BIT)
 
-    if is_nan(t_bits) or t_bits == POSITIVE_INFINITY or is_nan(s_bits):
+    if is_nan(t_bits) or t_bits == POSITIVE_INFINITY:
+        raise ValueError("return outside the contract")
+
+    # A row masked on a head's first page starts empty, whatever s holds
+    if first_page and t_bits == NEGATIVE_INFINITY:
+        return NEGATIVE_INFINITY, POSITIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO
+
+    if is_nan(s_bits):
         raise ValueError("return outside the contract")
 
     if first_page:

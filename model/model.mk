@@ -62,7 +62,7 @@ case "$$verdict" in pass*) echo pass > $$run.result ;; *) echo fail > $$run.resu
 endef
 
 MODEL_RUNS := ring ring_wide \
-  ring_fault1 ring_fault2 ring_fault3 ring_fault4 ring_fault5 ring_fault6 ring_fault7 ring_fault8 \
+  ring_fault1 ring_fault2 ring_fault3 ring_fault4 ring_fault5 ring_fault6 ring_fault7 ring_fault8 ring_fault9 \
   softmax softmax_deep softmax_deep_value softmax_head_tiles softmax_fault1 softmax_fault2
 
 # Counterexamples kept as testbench cases
@@ -94,6 +94,7 @@ model: model-tools
 	$(call model_run,ring_fault6,ring,FAULT=6,off,liveness property "the ring drains" violated)
 	$(call model_run,ring_fault7,ring,FAULT=7,stuck,a beat from before the core reset landed in a slot)
 	$(call model_run,ring_fault8,ring,FAULT=8,stuck,return tag differs from the pass the block expects)
+	$(call model_run,ring_fault9,ring,FAULT=9,stuck,K pass on a context whose V beats wait in the value engine)
 
 # softmax pipe, as specified
 	$(call model_run,softmax,softmax_pipe,,stuck,)

@@ -38,6 +38,11 @@ def special_cases():
         (three, two, 0x00000001, 0x807FFFFF, 1),
     ]
 
+    # masked first page after a head that left state, s ignored
+    nine, forty = bits_of(9.0), bits_of(40.0)
+    cases += [(nine, forty, NEGATIVE_INFINITY, s, 1)
+              for s in (0x7FC00000, 0xFFFFFFFF, POSITIVE_INFINITY, bits_of(15.0))]
+
     # masked row on a later page
     cases += [
         (three, two, NEGATIVE_INFINITY, 0, 0),

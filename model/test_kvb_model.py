@@ -106,8 +106,25 @@ class Errors(unittest.TestCase):
         def scores(pass_, k_beats):
             return kvb.tagged_returns(pass_, [(NEGATIVE_INFINITY, 0)] * 16)
         result = kvb.run(HEAD, addressed_memory(), scores)
-        self.assertEqual({(row.a, row.b, row.total) for row in result.rescale_rows[:64]}, {(0, ONE, 0)})
+        self.assertEqual({(row.a, row.b, row.total) for row in result.rescale_rows[:64]}, {(0, 0, 0)})
         self.assertEqual({(row.a, row.b, row.total) for row in result.rescale_rows[64:]}, {(ONE, 0, 0)})
+
+    def test_masked_first_page_after_another_head(self):
+        first_head = [kvb.Descriptor(k_block=0x300, v_block=0x400, tiles=1, first_page=True, last_page=True)]
+        left = kvb.run(first_head, addressed_memory(), lambda pass_, k_beats: kvb.tagged_returns(
+            pass_, [(bits_of(9.0), bits_of(40.0))] * 16))
+        self.assertEqual(left.state[(0, 3)], (bits_of(9.0), bits_of(40.0)))
+
+        def scores(pass_, k_beats):
+            if pass_.page == 0:
+                return kvb.tagged_returns(pass_, [(NEGATIVE_INFINITY, 0x7FC00000)] * 16)
+            return steady_scores(pass_, k_beats)
+        result = kvb.run(HEAD, addressed_memory(), scores, state=left.state)
+        row = result.rescale_rows[3]
+        self.assertEqual((row.tile, row.row, row.a, row.b, row.total), (0, 3, 0, 0, 0))
+        row = result.rescale_rows[64 + 3]
+        self.assertEqual((row.a, row.b, row.total), (0, ONE, bits_of(2.0)))
+        self.assertEqual(result.state[(0, 3)], (bits_of(2 + 3 / 16), bits_of(3.0)))
 
     def test_missing_returns_hold_the_page(self):
         def scores(pass_, k_beats):
@@ -121,16 +138,35 @@ class Errors(unittest.TestCase):
             kvb.run(HEAD[1:], addressed_memory(), steady_scores)
 
 
+class Contexts(unittest.TestCase):
+
+    def test_held_until_last_v_credit(self):
+        result = kvb.run(HEAD, addressed_memory(), steady_scores)
+        self.assertEqual(result.credits_before, [0, 0, 0, 0, 32, 64, 96])
+        self.assertEqual(kvb.credits_before_pass(9, 8), 64)
+
+    def test_trace_check(self):
+        credits = [("v_credit",)] * 32
+        self.assertEqual(kvb.context_violations([("k_first", n) for n in range(4)] + credits + [("k_first", 4)], 4), [])
+        # the last V beat of pass 0 granted but its credit not back
+        self.assertEqual(kvb.context_violations([("k_first", n) for n in range(4)] + credits[:31] + [("k_first", 4)], 4),
+                         [4])
+
+
 class PageTime(unittest.TestCase):
 
     def test_figures(self):
-        self.assertEqual(kvb.hold_cycles(24), 121)
-        self.assertEqual(kvb.hold_cycles(28), 125)
-        self.assertEqual(kvb.page_cycles(24), 128)
-        self.assertEqual(kvb.page_cycles(64), 161)
+        self.assertEqual(kvb.hold_cycles(24), 129)
+        self.assertEqual(kvb.hold_cycles(24, credit_latency=1), 130)
+        self.assertEqual(kvb.hold_cycles(28, credit_latency=8), 141)
+        self.assertEqual(kvb.page_cycles(23), 128)
+        self.assertEqual(kvb.page_cycles(24), 129)
+        self.assertEqual(kvb.page_cycles(64), 169)
         self.assertGreater(kvb.page_cycles(24, contexts=3), 140)
-        self.assertLessEqual(kvb.page_cycles(43), 140)
-        self.assertGreater(kvb.page_cycles(44), 140)
+        self.assertLessEqual(kvb.page_cycles(35), 140)
+        self.assertGreater(kvb.page_cycles(36), 140)
+        self.assertEqual(kvb.page_cycles(100, contexts=8, credit_latency=51), 128)
+        self.assertGreater(kvb.page_cycles(100, contexts=8, credit_latency=52), 128)
 
 
 if __name__ == "__main__":

@@ -148,7 +148,14 @@ class Update(unittest.TestCase):
 
         # first page, masked row on the first page
         self.assertEqual(sm.update(0x7FC00000, 0x7FC00000, three, two, 1), (three, two, 0, sm.ONE))
-        self.assertEqual(sm.update(infinity, 0, infinity, 0, 1), (infinity, 0, 0, sm.ONE))
+        self.assertEqual(sm.update(infinity, 0, infinity, 0, 1), (infinity, 0, 0, 0))
+
+        # masked first page after a head that left m = 9, l = 40: s is ignored, even NaN
+        nine, forty = bits_of(9.0), bits_of(40.0)
+        for s in (0x7FC00000, 0xFFFFFFFF, sm.POSITIVE_INFINITY, bits_of(15.0), 0):
+            self.assertEqual(sm.update(nine, forty, infinity, s, 1), (infinity, 0, 0, 0))
+        self.assertEqual(sm.update(infinity, 0, infinity, two, 0), (infinity, 0, sm.ONE, 0))
+        self.assertEqual(sm.update(infinity, 0, half, three, 0), (half, three, 0, sm.ONE))
 
         # masked row on a later page, and after a masked first page
         self.assertEqual(sm.update(three, two, infinity, 0, 0), (three, two, sm.ONE, 0))
@@ -176,6 +183,10 @@ class Update(unittest.TestCase):
     def test_outside_contract(self):
         with self.assertRaises(ValueError):
             sm.update(0, 0, 0x7FC00000, 0, 0)
+        with self.assertRaises(ValueError):
+            sm.update(0, 0, 0, 0x7FC00000, 0)
+        with self.assertRaises(ValueError):
+            sm.update(0, 0, 0, 0x7FC00000, 1)
         with self.assertRaises(ValueError):
             sm.update(0, 0, sm.POSITIVE_INFINITY, 0, 0)
 

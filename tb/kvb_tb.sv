@@ -160,6 +160,11 @@ module kvb_tb;
   longint pressed [2] = '{-100, -100};
   longint stream_last_beat [2] = '{-100, -100};
   longint context_released [8] = '{default: -100};
+  bit credits_pending = 1'b0;
+
+  // V beats at the value engine, in credit order
+  Pass v_unconsumed [$];
+  int v_unconsumed_beat [$];
 
   // AXI slave
   Burst read_queue [$];
@@ -172,6 +177,8 @@ module kvb_tb;
   int strays_after_reset = 0;
   bit reads_at_reset = 1'b0;
   int burst_response [int];
+  int burst_error_at [int];
+  int burst_delay [int];
   int burst_last_fault [int];
 
   // Engines
@@ -202,7 +209,10 @@ module kvb_tb;
   int rescale_stall_percent = 0;
   bit k_hold = 1'b0;
   bit v_hold = 1'b0;
+  int v_hold_budget = 0;
   bit rescale_hold = 1'b0;
+  int v_last_stall = 0;
+  longint v_stalled_until = 0;
   int exokay_percent = 0;
   bit random_rid = 1'b0;
   int mask_percent = 3;
@@ -236,6 +246,8 @@ module kvb_tb;
   int vectors_checked = 0;
   logic [287:0] vectors [$];
   int fill_bounds_checked = 0;
+  int directed_rows_checked = 0;
+  int credit_waits = 0;
 
   // Handshake outputs against the raw resets
   function automatic void check_reset_outputs();
@@ -280,6 +292,10 @@ module kvb_tb;
     v_pass = null;
     for (int c = 0; c < 8; c++) held[c] = null;
     for (int c = 0; c < 8; c++) context_released[c] = -100;
+    v_unconsumed.delete();
+    v_unconsumed_beat.delete();
+    v_stalled_until = 0;
+    credits_pending = 1'b0;
     stream_last_beat = '{-100, -100};
     aligned_burst = -1;
     watched_page = null;
@@ -385,9 +401,10 @@ module kvb_tb;
     burst.page = page;
     burst.half = half;
     burst.beat = 0;
-    burst.ready = cycle + memory_latency;
+    burst.ready = cycle + memory_latency + (burst_delay.exists(bursts_requested - 1) ? burst_delay[bursts_requested - 1] : 0);
     burst.response = burst_response.exists(bursts_requested - 1) ? burst_response[bursts_requested - 1] % 4 : 0;
     burst.late_error = burst_response.exists(bursts_requested - 1) ? burst_response[bursts_requested - 1] >= 4 : 1'b0;
+    burst.error_at = burst_error_at.exists(bursts_requested - 1) ? burst_error_at[bursts_requested - 1] : 37;
     burst.last_fault = burst_last_fault.exists(bursts_requested - 1) ? burst_last_fault[bursts_requested - 1] : 0;
     read_queue.push_back(burst);
     if (read_queue.size() > 2 * SLOTS) fail($sformatf("%0d bursts outstanding", read_queue.size()));
@@ -423,7 +440,10 @@ module kvb_tb;
     end
     burst = read_queue[0];
     if (axi_rresp[1]) begin
-      if (burst.page.error_beat[burst.half] == 64) burst.page.error_beat[burst.half] = burst.beat;
+      if (burst.page.error_beat[burst.half] == 64) begin
+        burst.page.error_beat[burst.half] = burst.beat;
+        burst.page.error_landed[burst.half] = cycle;
+      end
       expect_axi_resp = 1'b1;
     end
     if (r_last_fault) expect_axi_stray = 1'b1;
@@ -486,7 +506,7 @@ module kvb_tb;
     if (burst != null) begin
       address = {burst.half ? burst.page.v_block : burst.page.k_block, 11'b0} + 40'(32 * burst.beat);
       response = axi_random.percent(exokay_percent) ? 2'b01 : 2'b00;
-      if (burst.response != 0 && (burst.beat == 37 || (burst.beat == 0 && !burst.late_error))) response = 2'(burst.response);
+      if (burst.response != 0 && (burst.beat == burst.error_at || (burst.beat == 0 && !burst.late_error))) response = 2'(burst.response);
       last = burst.beat == 63;
       if (burst.last_fault == 1 && burst.beat == 20) last = 1'b1;
       if (burst.last_fault == 2 && burst.beat == 63) last = 1'b0;
@@ -547,6 +567,12 @@ module kvb_tb;
       fail($sformatf("%s beat %0d of page %0d lacks the error of R beat %0d", name, beat, page.index, page.error_beat[half]));
     end
     if (page.error_beat[half] == 64 && error !== 1'b0) fail($sformatf("%s beat %0d of page %0d has error %b", name, beat, page.index, error));
+    if (page.error_shown[half] && error !== 1'b1) begin
+      fail($sformatf("%s beat %0d of page %0d tile %0d dropped the error bit that an earlier beat of the half carried", name, beat,
+                     page.index, pass.tile));
+    end
+    if (error === 1'b1) page.error_shown[half] = 1'b1;
+    if (page.first_read[half] < 0) page.first_read[half] = cycle;
     if ($isunknown(error)) fail($sformatf("%s beat %0d of page %0d has an unknown error bit", name, beat, page.index));
 
     // Ten-cycle bound where the beat waited on its data alone
@@ -601,8 +627,9 @@ module kvb_tb;
       if (int'(k_context) >= contexts) begin
         fail($sformatf("K pass on context %0d of %0d", k_context, contexts));
       end else if (held[k_context] != null) begin
-        fail($sformatf("K pass of page %0d takes context %0d, still held by page %0d tile %0d", next_k_page, k_context,
-                       held[k_context].page.index, held[k_context].tile));
+        fail($sformatf("K pass of page %0d takes context %0d, still held by page %0d tile %0d (%0d of its V beats sent, %0d credited)",
+                       next_k_page, k_context, held[k_context].page.index, held[k_context].tile, held[k_context].beats[1],
+                       held[k_context].v_credited));
       end
       pass = new(taken[next_k_page], next_k_tile, int'(k_context));
       held[k_context] = pass;
@@ -712,9 +739,9 @@ module kvb_tb;
     pass = v_pass;
     check_beat(1, pass, v_data, v_context, v_tile, v_first, v_last, v_error);
     if (v_last_page !== pass.page.last_page) fail($sformatf("v_last_page %b on page %0d", v_last_page, pass.page.index));
+    v_unconsumed.push_back(pass);
+    v_unconsumed_beat.push_back(pass.beats[1] - 1);
     if (pass.beats[1] == 32) begin
-      if (held[pass.context_number] == pass) held[pass.context_number] = null;
-      context_released[pass.context_number] = cycle;
       v_pass = null;
       if (pass.tile == pass.page.tiles - 1) begin
         retire_cycles.push_back(cycle);
@@ -746,8 +773,52 @@ module kvb_tb;
                      expected.pass.page.first_page, rescale_data[31:0], rescale_data[63:32], rescale_data[95:64],
                      expected.data[31:0], expected.data[63:32], expected.data[95:64]));
     end
+    if (expected.pass.page.expected_row.exists(16 * expected.pass.tile + expected.row)) begin
+      directed_rows_checked++;
+      if (rescale_data !== expected.pass.page.expected_row[16 * expected.pass.tile + expected.row]) begin
+        fail($sformatf("rescale of page %0d tile %0d row %0d: a %h b %h l' %h, the test expects a %h b %h l' %h", expected.pass.page.index,
+                       expected.pass.tile, expected.row, rescale_data[31:0], rescale_data[63:32], rescale_data[95:64],
+                       expected.pass.page.expected_row[16 * expected.pass.tile + expected.row][31:0],
+                       expected.pass.page.expected_row[16 * expected.pass.tile + expected.row][63:32],
+                       expected.pass.page.expected_row[16 * expected.pass.tile + expected.row][95:64]));
+      end
+    end
     expected.pass.rescales++;
     expected.pass.last_rescale = cycle;
+  endfunction
+
+  // A V credit returns the oldest beat at the value engine. The credit of a pass's last beat
+  // frees its context.
+  function automatic void consume_v_beat();
+    Pass pass;
+    int beat;
+    if (v_unconsumed.size() == 0) begin
+      fail("bench: V credit with no V beat at the value engine");
+      return;
+    end
+    pass = v_unconsumed.pop_front();
+    beat = v_unconsumed_beat.pop_front();
+    pass.v_credited++;
+    if (beat == 31) begin
+      if (held[pass.context_number] == pass) held[pass.context_number] = null;
+      context_released[pass.context_number] = cycle;
+    end
+  endfunction
+
+  // Nothing accepted is left in the block or at an engine
+  function automatic bit drained();
+    return retired_count == taken.size() && read_queue.size() == 0 && k_outstanding == 0 && v_outstanding == 0 &&
+           rescale_outstanding == 0;
+  endfunction
+
+  // The counters load from CREDITS only while the block is disabled and drained. That includes
+  // the time in which a write that sets ENABLE is still on its way.
+  function automatic void load_credits();
+    if (enable_state == ENABLE_ON || !credits_pending || !drained()) return;
+    k_limit = credits_register[7:0];
+    v_limit = credits_register[15:8];
+    rescale_limit = credits_register[23:16];
+    credits_pending = 1'b0;
   endfunction
 
   // Credits at the ports
@@ -760,9 +831,16 @@ module kvb_tb;
     if (rescale_outstanding > rescale_limit) begin
       fail($sformatf("%0d rescale rows outstanding against %0d credits", rescale_outstanding, rescale_limit));
     end
+    if (k_pass == null && held[k_passes % contexts] != null) begin
+      if (held[k_passes % contexts].beats[1] == 32) credit_waits++;
+    end
     if (k_credit) k_outstanding--;
-    if (v_credit) v_outstanding--;
+    if (v_credit) begin
+      v_outstanding--;
+      consume_v_beat();
+    end
     if (rescale_credit) rescale_outstanding--;
+    load_credits();
     if (k_outstanding >= k_limit) starved[0] = cycle;
     if (v_outstanding >= v_limit) starved[1] = cycle;
     if (k_outstanding + 6 >= k_limit) pressed[0] = cycle;
@@ -774,6 +852,8 @@ module kvb_tb;
     bit k_stall;
     bit v_stall;
     bit rescale_stall;
+    bit v_blocked;
+    if (v_valid === 1'b1 && v_last === 1'b1 && v_last_stall > 0 && v_stalled_until <= cycle) v_stalled_until = cycle + v_last_stall;
     if (k_valid === 1'b1) k_buffer++;
     if (v_valid === 1'b1) v_buffer++;
     if (rescale_valid === 1'b1) rescale_buffer++;
@@ -786,7 +866,9 @@ module kvb_tb;
     end else begin
       k_credit <= 1'b0;
     end
-    if (v_buffer > 0 && (!v_hold || cycle + 1 == credit_cycle) && !v_stall) begin
+    v_blocked = (v_hold && v_hold_budget == 0 && cycle + 1 != credit_cycle) || cycle < v_stalled_until;
+    if (v_buffer > 0 && !v_blocked && !v_stall) begin
+      if (v_hold && v_hold_budget > 0) v_hold_budget--;
       v_buffer--;
       v_credit <= 1'b1;
     end else begin
@@ -980,11 +1062,8 @@ module kvb_tb;
     case ({address[11:2], 2'b00})
       REG_CTRL: begin
         enable_state = value[0] ? ENABLE_ON : ENABLE_OFF;
-        if (!value[0]) begin
-          k_limit = credits_register[7:0];
-          v_limit = credits_register[15:8];
-          rescale_limit = credits_register[23:16];
-        end
+        if (!value[0]) credits_pending = 1'b1;
+        load_credits();
       end
       REG_STATUS: begin
         if (value[0]) expect_axi_resp = 1'b0;
@@ -993,11 +1072,8 @@ module kvb_tb;
       end
       REG_CREDITS: begin
         credits_register = value[23:0];
-        if (enable_state == ENABLE_OFF) begin
-          k_limit = value[7:0];
-          v_limit = value[15:8];
-          rescale_limit = value[23:16];
-        end
+        if (enable_state == ENABLE_OFF) credits_pending = 1'b1;
+        load_credits();
       end
       REG_AXI_ATTR: attr_register = value[6:0];
       default: ;
@@ -1056,12 +1132,18 @@ module kvb_tb;
     end
   endtask
 
+  // The null test stands alone because Verilator misjudged it inside the longer loop condition
+  function automatic bit traffic_pending();
+    if (schedule.size() > 0) return 1'b1;
+    if (offered != null) return 1'b1;
+    return !drained() || stray_pending > 0 || expected_rescale.size() > 0;
+  endfunction
+
   // Every page given has left, every credit is back and nothing is pending
   task automatic wait_drained();
     longint start;
     start = cycle;
-    while (schedule.size() > 0 || offered != null || retired_count < taken.size() || k_outstanding != 0 || v_outstanding != 0 ||
-           rescale_outstanding != 0 || read_queue.size() > 0 || stray_pending > 0 || expected_rescale.size() > 0) begin
+    while (traffic_pending()) begin
       @(posedge clk);
       if (cycle - start > 40000) begin
         fail($sformatf("traffic did not drain: %0d of %0d pages retired, %0d rescale rows and %0d bursts pending", retired_count,
@@ -1198,17 +1280,18 @@ module kvb_tb;
   endtask
 
   // The same at a score latency beyond the interface bound. Unless given, the latency is chosen so
-  // that 4H/CONTEXTS comes to about 150 cycles, clear of the fill port's 128.
+  // that 4H/CONTEXTS comes to about 150 cycles, clear of the fill port's 128. The value engine
+  // here returns each V credit in the cycle after its beat, so C is 1 and H is 106 + S.
   task automatic test_slow_score();
     real average;
     real expected;
     bring_up();
-    if (!$test$plusargs("score_latency")) score_latency = (150 * contexts + 3) / 4 - 97;
+    if (!$test$plusargs("score_latency")) score_latency = (150 * contexts + 3) / 4 - 106;
     enable();
     for (int head = 0; head < 5; head++) schedule_head(8, 4);
     wait_retired(40);
     average = page_time(8, 35);
-    expected = 4.0 * real'(97 + score_latency) / real'(contexts);
+    expected = 4.0 * real'(106 + score_latency) / real'(contexts);
     if (expected < 128.0) expected = 128.0;
     $display("page time %0.1f cycles at S = %0d with %0d contexts, 4H/CONTEXTS gives %0.1f", average, score_latency, contexts, expected);
     $display("FIGURE page_cycles_slow_score %0.1f", average);
@@ -1326,16 +1409,17 @@ module kvb_tb;
       wait_drained();
     end
 
-    // K pass waiting for a context. The V stream stops before the last beat of its first pass
-    // (31 credits, none back), so every context is held, and one credit then frees the context
-    // in the cycle after the last K pass ends. The new page's second beat also waits a cycle
-    // at the banks behind that pass.
+    // K pass waiting for a context. The value engine returns the credits of the first V pass
+    // but that of its last beat, so every context is held, and that credit then frees the
+    // context in the cycle after the last K pass ends. The new page's second beat also waits a
+    // cycle at the banks behind that pass.
     register_write(REG_CTRL, 32'h0);
-    register_write(REG_CREDITS, 32'h0010_1f10);
+    register_write(REG_CREDITS, 32'h0010_2010);
     enable();
     for (int offset = -1; offset <= 1; offset++) begin
       first = taken.size();
       v_hold = 1'b1;
+      v_hold_budget = 31;
       schedule_head(3, 4);
       watched_page = schedule[1];
       watched_tile = 3;
@@ -1360,12 +1444,15 @@ module kvb_tb;
   endtask
 
   // An APB access with a core reset pulse a given time after its setup edge
+  real cut_access_ns = 0.0;
+
   task automatic cut_access(input bit write, input real delay, inout int cut);
     logic [31:0] value;
     bit slave_error;
     int waits;
     realtime reset_at;
     realtime ended_at;
+    logic ready_at_reset;
 
     fork
       begin
@@ -1376,13 +1463,16 @@ module kvb_tb;
         wait (apb_phase == 1);
         #(delay) rst_n = 1'b0;
         reset_at = $realtime;
+        ready_at_reset = apb_ready;
         #30.7 rst_n = 1'b1;
       end
     join
     if (ended_at > reset_at) begin
       cut++;
+      if (ended_at - reset_at > cut_access_ns) cut_access_ns = ended_at - reset_at;
       if (!slave_error) begin
-        fail($sformatf("APB %s cut by a core reset %0.1f ns into it ended without an error", write ? "write" : "read", delay));
+        fail($sformatf("APB %s cut by a core reset %0.1f ns into it ended without an error (apb_ready %b at the reset)",
+                       write ? "write" : "read", delay, ready_at_reset));
       end
       if (!write && value !== 32'h0) fail($sformatf("APB read cut by a core reset returned %h", value));
     end
@@ -1865,6 +1955,340 @@ module kvb_tb;
     finish_traffic();
   endtask
 
+  // Second review: a row fully masked on a head's first page, after a head that left state in it.
+  // Head A (one tile, one page) leaves m = 9 and l = 40 in tile 0 rows 3 to 5. Head B has two
+  // tiles over three pages, passes number + 1 to number + 6 with tile 0 in the odd ones.
+  task automatic review_masked_first_page();
+    int number;
+    int checked;
+    Page head_b [3];
+
+    number = score_passes;
+    checked = directed_rows_checked;
+    schedule_head(1, 1);
+    schedule_head(3, 2);
+    for (int page = 0; page < 3; page++) head_b[page] = schedule[1 + page];
+    for (int row = 3; row <= 5; row++) craft(number, row, 32'h4110_0000, 32'h4220_0000);
+
+    // First page of head B: every s of a masked row is ignored, NaN and infinity included
+    craft(number + 1, 3, FP_MINUS_INFINITY, 32'h7fc0_0000);
+    craft(number + 1, 4, FP_MINUS_INFINITY, 32'h4170_0000);
+    craft(number + 1, 5, FP_MINUS_INFINITY, FP_INFINITY);
+    craft(number + 2, 3, FP_MINUS_INFINITY, 32'hffff_ffff);
+    head_b[0].expected_row[3] = {FP_ZERO, FP_ZERO, FP_ZERO};
+    head_b[0].expected_row[4] = {FP_ZERO, FP_ZERO, FP_ZERO};
+    head_b[0].expected_row[5] = {FP_ZERO, FP_ZERO, FP_ZERO};
+    head_b[0].expected_row[16 + 3] = {FP_ZERO, FP_ZERO, FP_ZERO};
+
+    // Second page: masked again keeps the empty row, a finite t starts it
+    craft(number + 3, 3, FP_MINUS_INFINITY, 32'h4000_0000);
+    craft(number + 3, 4, 32'h4000_0000, 32'h4040_0000);
+    craft(number + 3, 5, FP_MINUS_INFINITY, FP_ONE);
+    craft(number + 4, 3, 32'h3f00_0000, 32'h3fc0_0000);
+    head_b[1].expected_row[3] = {FP_ZERO, FP_ZERO, FP_ONE};
+    head_b[1].expected_row[4] = {32'h4040_0000, FP_ONE, FP_ZERO};
+    head_b[1].expected_row[5] = {FP_ZERO, FP_ZERO, FP_ONE};
+    head_b[1].expected_row[16 + 3] = {32'h3fc0_0000, FP_ONE, FP_ZERO};
+
+    // Third page: rows started on the second page go on as usual
+    craft(number + 5, 3, 32'h3fc0_0000, 32'h4020_0000);
+    craft(number + 5, 4, 32'h4000_0000, FP_ONE);
+    craft(number + 5, 5, FP_ONE, 32'h4000_0000);
+    craft(number + 6, 3, 32'h3f00_0000, FP_ONE);
+    head_b[2].expected_row[3] = {32'h4020_0000, FP_ONE, FP_ZERO};
+    head_b[2].expected_row[4] = {32'h4080_0000, FP_ONE, FP_ONE};
+    head_b[2].expected_row[5] = {32'h4000_0000, FP_ONE, FP_ZERO};
+    head_b[2].expected_row[16 + 3] = {32'h4020_0000, FP_ONE, FP_ONE};
+
+    wait_drained();
+    if (directed_rows_checked - checked != 12) begin
+      fail($sformatf("bench: %0d of the 12 directed rescale rows of the masked first page seen", directed_rows_checked - checked));
+    end
+  endtask
+
+  // Second review: SLVERR on R beat 60 of a half while its first pass streams it. Four tiles
+  // read the page, so the error must stay set into the three later passes. A V burst is delayed
+  // so that the first V pass waits on its first beat.
+  task automatic late_error_half(input int half, input int delay);
+    Page page;
+    int burst;
+    string name;
+
+    name = half ? "V" : "K";
+    burst = bursts_requested + half;
+    burst_response[burst] = 4 + 2;
+    burst_error_at[burst] = 60;
+    burst_delay[burst] = delay;
+    schedule_head(1, 4);
+    page = schedule[0];
+    wait_drained();
+    if (page.error_landed[half] < 0 || page.first_read[half] < 0 || page.first_read[half] > page.error_landed[half]) begin
+      fail($sformatf("bench: the %s pass began at cycle %0d, not before its bad R beat landed at cycle %0d", name, page.first_read[half],
+                     page.error_landed[half]));
+    end
+    if (!page.error_shown[half]) fail($sformatf("no %s beat of the page with a bad R beat carried the error bit", name));
+  endtask
+
+  task automatic review_late_error();
+    late_error_half(0, 0);
+    late_error_half(1, 400);
+    check_status(1'b1, "after the late SLVERR");
+    register_write(REG_STATUS, 32'h1);
+  endtask
+
+  // Second review: a value engine that keeps each pass's scores under its context and stalls for
+  // 300 cycles at the end of every V pass, with up to 16 V beats held. A K pass must not take a
+  // context while a V beat of its previous pass waits for its credit.
+  task automatic review_slow_value_engine();
+    int waits;
+    waits = credit_waits;
+    v_last_stall = 300;
+    schedule_heads(5, 4, 4, 5);
+    wait_drained();
+    v_last_stall = 0;
+    $display("slow value engine: %0d cycles in which the next K pass waited on the V credits of its context alone",
+             credit_waits - waits);
+    if (credit_waits - waits < 100) fail($sformatf("bench: the next K pass waited on V credits alone for %0d cycles only",
+                                                   credit_waits - waits));
+  endtask
+
+  // Until every accepted page has retired
+  task automatic wait_all_retired(input string when);
+    longint start;
+    start = cycle;
+    while (retired_count < taken.size()) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("accepted pages did not retire %s: %0d of %0d", when, retired_count, taken.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Until nothing is in the block or at an engine
+  task automatic wait_quiet(input string when);
+    longint start;
+    start = cycle;
+    while (!drained()) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("block did not drain %s", when));
+        finish_run();
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // Until the K credit count is down to 0
+  task automatic wait_k_starved();
+    longint start;
+    start = cycle;
+    while (k_outstanding < k_limit) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail("bench: the K credit count never reached 0");
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // The last pass of a page has sent a rescale row
+  function automatic bit last_pass_rescaling(input Page last);
+    Pass pass;
+    if (v_order.size() == 0) return 1'b0;
+    pass = v_order[v_order.size() - 1];
+    return pass.page == last && pass.tile == last.tiles - 1 && pass.rescales >= 1;
+  endfunction
+
+  // The last V pass of a page has sent a given number of beats
+  function automatic bit last_v_pass_at(input Page last, input int beats);
+    if (v_pass == null) return 1'b0;
+    return v_pass.page == last && v_pass.tile == last.tiles - 1 && v_pass.beats[1] >= beats;
+  endfunction
+
+  // Until the last pass of a page has sent a rescale row, or V beat 20
+  task automatic wait_last_pass(input Page last, input bit v_beats);
+    longint start;
+    start = cycle;
+    while (!(v_beats ? last_v_pass_at(last, 20) : last_pass_rescaling(last))) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("bench: the last pass of the page never got that far");
+        return;
+      end
+    end
+  endtask
+
+  // Second review: CTRL.ENABLE cleared and set again during traffic with the engines stalled
+  task automatic review_enable_toggle();
+    int accepted;
+    Page last;
+    logic [31:0] value;
+
+    // Disabled with the K credit count at 0: the accepted pages drain, no descriptor is taken
+    k_hold = 1'b1;
+    schedule_heads(6, 4, 4, 3);
+    wait_k_starved();
+    check_status(1'b0, "with the K stream stopped");
+    register_write(REG_CTRL, 32'h0);
+    accepted = taken.size();
+    schedule_heads(3, 1, 2, 1);
+    wait_cycles(300);
+    k_hold = 1'b0;
+
+    // V and rescale credits of the last pass held: every page retires, the block is not idle
+    last = taken[accepted - 1];
+    wait_last_pass(last, 1'b0);
+    rescale_hold = 1'b1;
+    wait_last_pass(last, 1'b1);
+    v_hold = 1'b1;
+    wait_all_retired("while disabled");
+    if (taken.size() != accepted) fail($sformatf("%0d descriptors taken while CTRL.ENABLE was 0", taken.size() - accepted));
+    wait_cycles(50);
+    if (v_outstanding == 0 || rescale_outstanding == 0) fail("bench: no V or rescale credit held at the end of the drain");
+    register_check(REG_QUEUE, 32'h0, 32'h0000_07ff, "QUEUE with the pages retired and credits held");
+    register_check(REG_RETIRED, 32'(retired_count), 32'hffff_ffff, "RETIRED after the drain while disabled");
+    check_status(1'b0, "with V and rescale credits held");
+
+    // A count written now must wait for the drain to load
+    register_write(REG_CREDITS, 32'h0003_0405);
+    rescale_hold = 1'b0;
+    wait_cycles(50);
+    check_status(1'b0, "with V credits held");
+    v_hold = 1'b0;
+    wait_quiet("after the credits came back");
+    check_status(1'b1, "once every credit is back");
+    if (k_limit != 5 || v_limit != 4 || rescale_limit != 3) fail("bench: the new credit counts were not loaded");
+
+    // Enabled again at the new counts: the waiting descriptors and more traffic
+    enable();
+    schedule_heads(4, 1, 4, 2);
+    wait_drained();
+
+    // Disabled and enabled again before the drain ends, which keeps the counters as they are
+    k_hold = 1'b1;
+    schedule_heads(4, 2, 4, 2);
+    wait_k_starved();
+    register_write(REG_CTRL, 32'h0);
+    register_write(REG_CREDITS, 32'h0010_1010);
+    register_read(REG_STATUS, value);
+    if (value[8] !== 1'b0) fail("STATUS.IDLE is 1 with K beats outstanding");
+    enable();
+    wait_cycles(300);
+    k_hold = 1'b0;
+    wait_drained();
+    if (k_limit != 5) fail("bench: the counters were loaded without a drain");
+
+    // Back to the default counts through a proper drain
+    register_write(REG_CTRL, 32'h0);
+    wait_quiet("before the default counts");
+    check_status(1'b1, "before the default counts");
+    enable();
+    if (k_limit != 16 || v_limit != 16 || rescale_limit != 16) fail("bench: the default credit counts were not loaded");
+    schedule_heads(4, 1, 4, 2);
+    wait_drained();
+  endtask
+
+  // A core reset of six clk cycles, placed between two pclk edges a given number of edges after the
+  // setup edge, while the access waits on the core
+  task automatic short_cut_access(input bit write, input int edges, inout int cut);
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    realtime reset_at;
+    realtime ended_at;
+
+    reset_at = 0;
+    fork
+      begin
+        apb_access(write, REG_CREDITS, 32'h0007_0b0d, value, slave_error, waits);
+        ended_at = $realtime;
+      end
+      begin
+        wait (apb_phase == 1);
+        repeat (edges) @(posedge pclk);
+        #1.5;
+        if (apb_phase != 0 && apb_ready !== 1'b1) begin
+          rst_n = 1'b0;
+          reset_at = $realtime;
+          repeat (6) @(posedge clk);
+          #0.2 rst_n = 1'b1;
+        end
+      end
+    join
+    // An access that the core acknowledged before the reset may end with that response, when the
+    // acknowledge reached pclk and the reset did not. The acknowledge needs two pclk edges to get
+    // there, so a reset in the first two edges after the setup edge must give the error.
+    if (reset_at > 0) begin
+      cut++;
+      if (slave_error ? value !== 32'h0 : edges < 2 || (!write && value !== 32'h0010_1010)) begin
+        fail($sformatf("APB %s cut by a six-cycle core reset %0d pclk edges after its setup edge: error %b data %h",
+                       write ? "write" : "read", edges, slave_error, value));
+      end
+      if (ended_at - reset_at > 200.0) begin
+        fail($sformatf("APB %s cut by a six-cycle core reset ended %0.1f ns after it, over 20 pclk cycles", write ? "write" : "read",
+                       ended_at - reset_at));
+      end
+    end
+    wait_cycles(12);
+    register_check(REG_CREDITS, 32'h0010_1010, 32'h00ff_ffff, "CREDITS after an access cut by a six-cycle core reset");
+    register_write(REG_AXI_ATTR, 32'h25);
+    register_check(REG_AXI_ATTR, 32'h25, 32'h7f, "AXI_ATTR written after a six-cycle core reset");
+    register_write(REG_AXI_ATTR, 32'h3);
+  endtask
+
+  // Second review: core resets shorter than a pclk period during APB accesses, and long ones
+  task automatic review_short_reset();
+    int cut;
+    cut = 0;
+    for (int edges = 0; edges < 4; edges++) begin
+      short_cut_access(1'b0, edges, cut);
+      short_cut_access(1'b1, edges, cut);
+    end
+    if (cut < 2) fail($sformatf("bench: only %0d APB accesses were cut by the six-cycle resets", cut));
+
+    cut = 0;
+    cut_access(1'b1, 11.7, cut);
+    cut_access(1'b0, 11.7, cut);
+    cut_access(1'b0, 23.9, cut);
+    if (cut < 2) fail($sformatf("bench: only %0d APB accesses were cut by the long resets", cut));
+    if (cut_access_ns > 200.0) fail($sformatf("APB access cut by a long core reset ended %0.1f ns after it", cut_access_ns));
+  endtask
+
+  // The five cases of the second plan review, or the one that +case= selects
+  task automatic test_review();
+    int selected;
+    int errors;
+    int order [5] = '{1, 5, 4, 3, 2};
+
+    // Random rows are never masked here, so that only case 1 meets the first-page rule
+    selected = 0;
+    void'($value$plusargs("case=%d", selected));
+    mask_percent = 0;
+    bring_up();
+    enable();
+    schedule_heads(4, 1, 4, 2);
+    wait_drained();
+    foreach (order[i]) begin
+      if (selected != 0 && selected != order[i]) continue;
+      errors = error_count;
+      $display("review case %0d at cycle %0d", order[i], cycle);
+      case (order[i])
+        1: review_masked_first_page();
+        2: review_short_reset();
+        3: review_enable_toggle();
+        4: review_slow_value_engine();
+        default: review_late_error();
+      endcase
+      $display("review case %0d: %0d errors", order[i], error_count - errors);
+    end
+    enable();
+    schedule_heads(4, 1, 4, 2);
+    wait_drained();
+    finish_traffic();
+  endtask
+
   // Main sequence
   initial begin
     page_random.state = 64'(seed) * 64'd1000 + 64'd1;
@@ -1890,6 +2314,7 @@ module kvb_tb;
       "errors": test_errors();
       "softmax": test_softmax();
       "registers": test_registers();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -184,7 +184,9 @@ package kvb_tb_pkg;
     t = fp_flush(score_max);
     s = fp_flush({1'b0, score_sum[30:0]});
 
-    if (first_page) begin
+    if (first_page && t == FP_MINUS_INFINITY) begin
+      result = '{max: FP_MINUS_INFINITY, sum: FP_ZERO, a: FP_ZERO, b: FP_ZERO};
+    end else if (first_page) begin
       result = '{max: t, sum: s, a: FP_ZERO, b: FP_ONE};
     end else if (t == FP_MINUS_INFINITY) begin
       result = '{max: m, sum: l, a: FP_ONE, b: FP_ZERO};
@@ -256,6 +258,10 @@ package kvb_tb_pkg;
     longint landed [2][32];
     bit final_v_started;
     int score_latency;
+    bit error_shown [2];
+    longint error_landed [2];
+    longint first_read [2];
+    logic [95:0] expected_row [int];
 
     function new();
       index = -1;
@@ -265,6 +271,9 @@ package kvb_tb_pkg;
         for (int beat = 0; beat < 32; beat++) landed[half][beat] = -1;
       end
       final_v_started = 1'b0;
+      error_shown = '{1'b0, 1'b0};
+      error_landed = '{-1, -1};
+      first_read = '{-1, -1};
     endfunction
 
     function logic [63:0] descriptor();
@@ -280,6 +289,7 @@ package kvb_tb_pkg;
     longint last_beat [2];
     int returns;
     int rescales;
+    int v_credited;
     longint last_rescale;
     bit answered;
 
@@ -291,6 +301,7 @@ package kvb_tb_pkg;
       last_beat = '{-1, -1};
       returns = 0;
       rescales = 0;
+      v_credited = 0;
       last_rescale = -100;
       answered = 1'b0;
     endfunction
@@ -312,6 +323,7 @@ package kvb_tb_pkg;
     longint ready;
     int response;
     bit late_error;
+    int error_at;
     int last_fault;
     bit paused;
     bit split;

@@ -20,6 +20,8 @@ const
   --   7: the AXI slave still sends old beats after the first AR that follows
   --      a core reset
   --   8: a return goes to the newest context whose K pass has ended
+  --   9: a context is freed at its last V grant, before the value engine
+  --      has returned the credit of that beat
   FAULT: 0;
 
 type
@@ -34,9 +36,11 @@ type
   row_t: 0 .. ROWS - 1;
   row_count_t: 0 .. ROWS;
   credit_t: 0 .. STREAM_CREDITS;
+  value_index_t: 0 .. STREAM_CREDITS - 1;
   rescale_credit_t: 0 .. RESCALE_CREDITS;
   half_t: enum { K_HALF, V_HALF };
-  phase_t: enum { FREE, K_PASS, RETURNS, V_PASS };
+  -- V_HELD: every V beat granted, the context still held for their credits
+  phase_t: enum { FREE, K_PASS, RETURNS, V_PASS, V_HELD };
 
   slot_r: record
     busy: boolean;
@@ -60,6 +64,11 @@ type
   pass_r: record
     context: context_t;
     tile: tile_t;
+  end;
+
+  value_beat_r: record
+    context: context_t;
+    last: boolean;
   end;
 
 var
@@ -99,6 +108,10 @@ var
   score_row: row_t;
 
   value_rows: array [context_t] of row_count_t;
+
+  -- V beats taken by the value engine and not yet credited, oldest first
+  value_beats: array [value_index_t] of value_beat_r;
+  value_count: credit_t;
 
   -- order records for the checks
   k_last_slot: slot_t;
@@ -174,12 +187,20 @@ begin
   for c: context_t do
     value_rows[c] := 0;
   end;
+  undefine value_beats;
+  value_count := 0;
 
   undefine k_last_slot;
   undefine k_last_tile;
   undefine k_last_tiles;
   undefine finished;
   finished_count := 0;
+end;
+
+-- The context names a slot that its pass still reads
+function holds_slot(c: context_t): boolean;
+begin
+  return contexts[c].phase = K_PASS | contexts[c].phase = RETURNS | contexts[c].phase = V_PASS;
 end;
 
 function k_pass_open(): boolean;
@@ -331,6 +352,11 @@ begin
   assert slots[s].busy "read of a free slot";
   assert slots[s].written[h][b] "read of a beat that has not landed";
   credits[h] := credits[h] - 1;
+  if h = V_HALF then
+    value_beats[value_count].context := c;
+    value_beats[value_count].last := b = BEATS - 1;
+    value_count := value_count + 1;
+  end;
 
   if b = 0 then
     assert isundefined(stream_seen[h]) "pass began inside another";
@@ -372,7 +398,13 @@ begin
   else
     value_rows[c] := 0;
 
-    clear_context(c);
+    -- held until the value engine has returned the credit of this beat
+    if FAULT = 9 then
+      clear_context(c);
+    else
+      undefine contexts[c];
+      contexts[c].phase := V_HELD;
+    end;
     pop(order, order_count);
   end;
   undefine stream_pass[h];
@@ -405,7 +437,7 @@ ruleset n: tile_count_t do
   begin
     assert !slots[tail].busy "tail slot reserved twice";
     for c: context_t do
-      if contexts[c].phase != FREE then
+      if holds_slot(c) then
         assert contexts[c].slot != tail "slot refilled while a pass holds it";
       end;
     end;
@@ -505,8 +537,13 @@ begin
   c := k_context;
   assert k_tile < slots[k_slot].tiles "K pass for a tile the page does not have";
   assert !slots[k_slot].done[K_HALF][k_tile] "K pass repeated on a page";
+  for i: value_index_t do
+    if i < value_count then
+      assert value_beats[i].context != c "K pass on a context whose V beats wait in the value engine";
+    end;
+  end;
   for other: context_t do
-    if contexts[other].phase != FREE then
+    if holds_slot(other) then
       assert !(contexts[other].slot = k_slot & contexts[other].tile = k_tile)
         "two contexts hold one pass";
     end;
@@ -663,8 +700,24 @@ ruleset h: half_t do
   rule "stream credit"
     credits[h] < STREAM_CREDITS
   ==>
+  var
+    beat: value_beat_r;
   begin
     credits[h] := credits[h] + 1;
+    if h = V_HALF then
+      beat := value_beats[0];
+      for i: value_index_t do
+        if i + 1 < value_count then
+          value_beats[i] := value_beats[i + 1];
+        end;
+      end;
+      value_count := value_count - 1;
+      undefine value_beats[value_count];
+      if beat.last & FAULT != 9 then
+        assert contexts[beat.context].phase = V_HELD "credit of a last V beat for a context not held";
+        clear_context(beat.context);
+      end;
+    end;
   end;
 endruleset;
 
@@ -675,7 +728,7 @@ rule "release"
 ==>
 begin
   for c: context_t do
-    if contexts[c].phase != FREE then
+    if holds_slot(c) then
       assert contexts[c].slot != head "page retired while a pass holds it";
     end;
   end;
@@ -702,7 +755,7 @@ end;
 
 invariant "every held context names an occupied slot"
   forall c: context_t do
-    contexts[c].phase != FREE -> slots[contexts[c].slot].busy
+    holds_slot(c) -> slots[contexts[c].slot].busy
   end;
 
 -- Contexts are taken in rotation, which only works if they come free in
@@ -710,6 +763,9 @@ invariant "every held context names an occupied slot"
 invariant "the next context in rotation is free whenever any is"
   (exists c: context_t do contexts[c].phase = FREE end)
   -> contexts[k_context].phase = FREE;
+
+invariant "V credits and beats at the value engine add up"
+  credits[V_HALF] + value_count = STREAM_CREDITS;
 
 invariant "ring count matches its pointers"
   pages = 0 -> head = tail;
