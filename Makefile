@@ -187,10 +187,12 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Whole sign-off, on the layout that flow/flow.mk builds
-# The command's verdict and the project's own checks are both kept when either fails
+# The command's verdict and the project's own checks are both kept when either fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; \
-	signoff run $(CONFIG) -j 6 || failed=1; \
+	signoff run $(CONFIG) -j 6 $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	exit $$failed
 

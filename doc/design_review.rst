@@ -200,3 +200,65 @@ all passing).
      - minor
      - The outline is computed at exactly 46%.
      - Floorplan check in CI: 46.035% at the floorplan (passes).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases
+through it. Each case below held for the plan. The specification now settles
+each one, and the testbench run ``test=review`` shows it on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A row that is fully masked on a head's first page meets two rules.
+       Under the masked-row rule it keeps the previous head's ``m`` and
+       ``l``, and the value engine keeps that head's output. Under the
+       first-page rule ``l'`` takes the sum of an all-masked row, which is
+       not defined.
+     - serious
+     - A rule of its own ahead of the others: ``m'`` minus infinity,
+       ``l'`` 0, ``a`` and ``b`` 0, ``s`` ignored.
+     - REVIEW_S1
+   * - S2
+     - A core reset shorter than a ``pclk`` period during an APB access is
+       seen by the core but not by the APB side. The core then waits for the
+       request to fall, the APB side waits for the acknowledge, and only
+       ``presetn`` frees the bus.
+     - serious
+     - Leaving reset, the core answers a request that is still raised with
+       an error acknowledge and does not execute it.
+     - REVIEW_S2
+   * - S3
+     - Clearing ``CTRL.ENABLE`` during traffic reloaded the credit counters
+       while beats were still in the engines' buffers, so the engines could
+       be sent more beats than they hold.
+     - serious
+     - Clearing the bit stops descriptors only and the accepted pages drain.
+       The counters load only when ``STATUS.IDLE`` is 1, which now includes
+       every credit being back.
+     - REVIEW_S3
+   * - S4
+     - A context was freed at its last V grant, so its number could return
+       on the K port while V beats of its previous pass still waited in the
+       value engine. An engine that keys scores by context would then
+       overwrite them.
+     - serious
+     - A context is held until the credit of its pass's last V beat is
+       back. The ports are unchanged.
+     - REVIEW_S4
+   * - S5
+     - A K pass may stream before its half has landed, so beats sent before
+       a failing R beat cannot carry the error bit that the plan promised on
+       every beat of the half.
+     - moderate
+     - The interface says the bit is set from the failing beat onward and
+       in every later pass, and is conclusive only on a pass's last beat.
+     - REVIEW_S5

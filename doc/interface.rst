@@ -52,7 +52,19 @@ access that was under way when the core reset asserted ends with
 reset, however short the reset was: if the APB side saw the reset it ends the
 access itself, and otherwise the core, on leaving reset, answers a request
 that is still raised with an error acknowledge and does not execute it. An
-access therefore never waits for ``presetn`` to end.
+access therefore never waits for ``presetn`` to end. The one exception is an
+access that the core had already done and acknowledged before the reset, when
+the APB side saw that acknowledge but not the reset: it ends as usual, with
+the response that the core gave before the reset. A short reset cannot be
+told apart on the APB side from one that came just after the access.
+
+The APB side raises its request to the core at the end of the setup phase. The
+core takes requests again 16 ``clk`` cycles after it leaves reset. A request
+that is raised before that, as by an access whose setup phase a short reset
+fell into, is answered 40 cycles after the reset with ``apb_slverr`` = 1 and
+``apb_rdata`` = 0, and is not executed. An access that starts after the APB
+side has seen the reset end reaches the core later than that, and is
+executed as usual.
 
 An APB reset (``presetn`` alone) resets the APB slave only. The core, its
 registers and its traffic continue untouched. An access whose setup phase
@@ -548,7 +560,9 @@ Where requests meet
      - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0; the write may or
        may not have reached the register before the reset, which clears it
        anyway. It is never repeated afterwards. If the APB side did not see
-       the reset, the core's error acknowledge ends the access.
+       the reset, the core's error acknowledge ends the access. An access
+       whose acknowledge the APB side saw before a reset that it did not see
+       ends with that acknowledge's response.
    * - ``CTRL.ENABLE`` cleared while pages are in flight
      - descriptors stop; accepted pages drain; credit counters load only
        when ``STATUS.IDLE`` is 1.

@@ -15,7 +15,7 @@ Runs
 
 Each run is one entry of ``bench.plusargs`` in ``design.json``. Run times are
 the Verilator wall times in the sign-off run named under Coverage below. All
-nine together take 2.4 s against the limit of 40 s.
+nine runs of the first sign-off took 2.4 s together against the limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,16 @@ nine together take 2.4 s against the limit of 40 s.
      - Reset values, unlisted addresses, W1C bits, a full page list, credits
        reprogrammed while disabled, zero K credits and core resets.
      - 0.31
+   * - ``test=review +seed=10``
+     - The five cases of the second plan review, one after another (``+case=N``
+       runs one alone): a row fully masked on a head's first page after a head
+       that left state in it; core resets of six ``clk`` cycles placed zero to
+       three ``pclk`` edges into APB reads and writes, and long ones; ``ENABLE``
+       cleared and set again with the score engine stalled and with new credits;
+       a value engine that keeps 16 V beats for hundreds of cycles while K
+       passes wait for their contexts; SLVERR on R beat 60 of a K burst and of
+       a V burst while the first pass streams.
+     - see Coverage
 
 The ten-cycle bound
 -------------------
@@ -150,9 +160,9 @@ One point is excluded in ``signoff/kvb.toml``.
      - point
      - reason
    * - ``kvb_context``
-     - ``default`` arm of the state case (lines 93 and 94)
-     - Reset and every arm of the case load one of the five codes ``FREE``
-       to ``V_PASS``. The three spare codes of the 3-bit state can only be a
+     - ``default`` arm of the state case
+     - Reset and every arm of the case load one of the six codes ``FREE``
+       to ``V_DRAIN``. The two spare codes of the 3-bit state can only be a
        power-up value before the reset synchronizer asserts, so no input
        reaches the arm.
 

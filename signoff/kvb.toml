@@ -102,4 +102,4 @@ reason = "held while the acknowledge is high, and sampled in pclk only once the 
 [[coverage.exclude]]
 module = "kvb_context"
 text = ["default: begin"]
-reason = "reset and every arm of the case load one of the five codes FREE to V_PASS, so the three spare codes of the 3-bit state appear only as a power-up value before the reset synchronizer asserts, and no input reaches the default arm that clears them"
+reason = "reset and every arm of the case load one of the six codes FREE to V_DRAIN, so the two spare codes of the 3-bit state appear only as a power-up value before the reset synchronizer asserts, and no input reaches the default arm that clears them"
