@@ -122,12 +122,6 @@ set_output_delay {*}$core -max $scan_out [outputs scan_*]
 set_output_delay {*}$apb -min 0 -add_delay [outputs scan_*]
 set_output_delay {*}$apb -max $scan_out -add_delay [outputs scan_*]
 
-if {$mode eq "func" && $stitched} {
-    # scan_out is the last flop of its chain behind an AND with scan_en, which the flow leaves free. It is
-    # timed in shift only, since func holds it at 0, so only its hold check is kept here.
-    set_false_path -setup -to [get_ports scan_out*]
-}
-
 # Clock crossings
 set crossing_bound [expr {min($clk_period, $pclk_period)}]
 # clk and pclk are asynchronous. The APB request and acknowledge pass two-flop synchronizers, and the

@@ -93,6 +93,17 @@ of its last K beat for four or more contexts to keep up with the fill port.
 The block is built with eight contexts, so it keeps up to a latency of 156
 cycles.
 
+To change a setting during traffic, software clears ``CTRL.ENABLE``, waits
+for ``STATUS.IDLE``, writes the setting and sets the bit again. The accepted
+pages drain meanwhile. ``STATUS.IDLE`` waits for every credit, so the engines
+must return the credits of every beat and row they were sent.
+
+The engines may keep a pass's scores under its context number. The block
+takes a context again only after the value engine has returned the credit of
+the pass's last V beat, so the engine must return V credits only for beats
+that it has used. The error bits of a pass are conclusive on its last beat
+(``k_last``, ``v_last``), and an engine judges the pass there.
+
 Hand-off views
 --------------
 
@@ -121,5 +132,5 @@ The models carry the block's OCV derate on their setup and hold checks but
 not on their clock-to-output and clock-tree arcs, so the chip level must put
 ``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on each ``kvb``
 instance. Path exceptions that end at a port (the reset bounds on the
-handshake outputs, the setup false path to ``scan_out``) are not in the
-models, which are therefore tighter there than the block.
+handshake outputs) are not in the models, which are therefore tighter there
+than the block.
