@@ -206,7 +206,8 @@ Second review
 
 A second reading of the plan against the requirements worked five more cases
 through it. Each case below held for the plan. The specification now settles
-each one, and the testbench run ``test=review`` shows it on the RTL.
+each one, the RTL was changed for the first four, and the testbench run
+``test=review`` shows all five on the RTL of commit 182efdb.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,10 @@ each one, and the testbench run ``test=review`` shows it on the RTL.
      - serious
      - A rule of its own ahead of the others: ``m'`` minus infinity,
        ``l'`` 0, ``a`` and ``b`` 0, ``s`` ignored.
-     - REVIEW_S1
+     - ``test=review`` case 1: head B's first page after a head that left
+       ``m`` = 9, ``l`` = 40, with a NaN ``s``, then a later page (passes;
+       the previous RTL gave ``b`` = 1 and ``l'`` = ``s``). Four new model
+       vectors.
    * - S2
      - A core reset shorter than a ``pclk`` period during an APB access is
        seen by the core but not by the APB side. The core then waits for the
@@ -235,7 +239,11 @@ each one, and the testbench run ``test=review`` shows it on the RTL.
      - serious
      - Leaving reset, the core answers a request that is still raised with
        an error acknowledge and does not execute it.
-     - REVIEW_S2
+     - ``test=review`` case 2: six-cycle resets zero to three ``pclk``
+       edges into reads and writes, and long ones (passes; the previous RTL
+       left later accesses hanging). An access that the core had already
+       acknowledged, with that acknowledge seen on the APB side, ends with
+       its response, and the interface now says so.
    * - S3
      - Clearing ``CTRL.ENABLE`` during traffic reloaded the credit counters
        while beats were still in the engines' buffers, so the engines could
@@ -244,7 +252,10 @@ each one, and the testbench run ``test=review`` shows it on the RTL.
      - Clearing the bit stops descriptors only and the accepted pages drain.
        The counters load only when ``STATUS.IDLE`` is 1, which now includes
        every credit being back.
-     - REVIEW_S3
+     - ``test=review`` case 3: ``ENABLE`` cleared and set again with the
+       score engine stalled, then with new credits; outstanding beats
+       checked on all three streams (passes; the previous RTL sent up to 32
+       K beats against 16 credits).
    * - S4
      - A context was freed at its last V grant, so its number could return
        on the K port while V beats of its previous pass still waited in the
@@ -253,7 +264,10 @@ each one, and the testbench run ``test=review`` shows it on the RTL.
      - serious
      - A context is held until the credit of its pass's last V beat is
        back. The ports are unchanged.
-     - REVIEW_S4
+     - ``test=review`` case 4 with a value engine that holds 16 V beats, an
+       assertion in the bench and one in the RTL (passes; the previous RTL
+       started a K pass on a context with one V credit still out). Murphi
+       ring model with its new fault 9.
    * - S5
      - A K pass may stream before its half has landed, so beats sent before
        a failing R beat cannot carry the error bit that the plan promised on
@@ -261,4 +275,6 @@ each one, and the testbench run ``test=review`` shows it on the RTL.
      - moderate
      - The interface says the bit is set from the failing beat onward and
        in every later pass, and is conclusive only on a pass's last beat.
-     - REVIEW_S5
+     - ``test=review`` case 5: SLVERR on R beat 60 of a K burst and of a V
+       burst while the first pass streams, every later beat of the half
+       checked (passes on both RTL versions, so the RTL was left alone).

@@ -70,8 +70,9 @@ engines and not inside the block.
    * - V read
      - ring, value engine
      - the oldest context has had every return and sent every rescale row,
-       its next V beat has landed and the V stream holds a credit. The last V
-       beat frees the context.
+       its next V beat has landed and the V stream holds a credit. After the
+       last V beat the context waits (``V_HELD``) until the value engine has
+       returned the credit of every V beat of the pass, and is then free.
    * - release
      - ring
      - every tile of the head page (its own tile count) has both done bits.
@@ -273,14 +274,14 @@ before it finished or stopped.
      - ring as specified
      - no error
      - pass
-     - 194,380
-     - 3
+     - 150,604
+     - 4
    * - ``ring_wide``
      - ring, 3 slots, 3 contexts, 2 beats, 1 return a pass
      - no error
      - pass
-     - 1,048,772
-     - 34
+     - 922,916
+     - 29
    * - ``softmax``
      - pipeline, ``STAGES`` = ``ROWS`` = 3
      - no error
@@ -307,8 +308,11 @@ before it finished or stopped.
      - 0
 
 The seeded faults below each break one rule of the design, to show that the
-check meant for it stops the run. All eight ring faults and both pipeline
-faults stopped on the expected check in the same run. Each also names the
+check meant for it stops the run. All nine ring faults and both pipeline
+faults stopped on the expected check in the same run. The ring figures are
+from the run after the context hold rule changed (the ring, its wide setting
+and the ring faults, with ``make model``); the pipeline figures are from the
+first run, since that model did not change. Each also names the
 testbench case that would catch the same mistake in the RTL.
 
 .. list-table:: Seeded faults
@@ -323,7 +327,7 @@ testbench case that would catch the same mistake in the RTL.
    * - ``ring_fault1``
      - the K scheduler takes any occupied slot for a new page
      - K pass repeated on a page
-     - 16,652
+     - 17,873
      - full ring with a long score latency, so that the K pointer reaches
        the head page while its V passes wait
    * - ``ring_fault2``
@@ -351,7 +355,7 @@ testbench case that would catch the same mistake in the RTL.
      - a page retires only when two passes are done, whatever its tile count
      - liveness property "the ring drains" violated (resets stopped, deadlock
        detection off)
-     - 95,116
+     - 73,228
      - mixed tile counts from page to page
    * - ``ring_fault7``
      - the AXI slave still sends old beats after the first new AR
@@ -363,6 +367,12 @@ testbench case that would catch the same mistake in the RTL.
      - return tag differs from the pass the block expects
      - 1,497
      - two K passes ended before the first return
+   * - ``ring_fault9``
+     - a context is freed at its last V grant, before the value engine has
+       used the beats
+     - K pass on a context whose V beats wait in the value engine
+     - 14,722
+     - ``test=review`` case 4, a value engine that holds 16 V beats
    * - ``softmax_fault1``
      - ``m - t`` taken before the minus-infinity rules
      - m - t taken with an infinite operand

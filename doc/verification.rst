@@ -178,7 +178,10 @@ Mutants
 -------
 
 The mutant figures use the default draw. Before is the sign-off run of
-``--only lock,design,bench,mutants`` on the bench as first committed.
+``--only lock,design,bench,mutants`` on the bench as first committed, after
+is the same run on the bench of the first layout, and the last column is
+the whole sign-off run signoff-2 on the RTL of the second review (commit
+182efdb), whose changes redrew the mutants.
 
 .. list-table::
    :header-rows: 1
@@ -187,14 +190,17 @@ The mutant figures use the default draw. Before is the sign-off run of
      - bar
      - before
      - after
+     - signoff-2
    * - all modules
      - 26 of 30
      - 29 of 30
      - 29 of 30
+     - 27 of 30
    * - control logic
      - 14 of 20
      - 16 of 20
      - 18 of 20
+     - 19 of 20
 
 .. list-table:: Survivors of the committed bench
    :header-rows: 1
@@ -204,6 +210,17 @@ The mutant figures use the default draw. Before is the sign-off run of
      - change
      - outcome
      - reason or test
+   * - 16 (signoff-2)
+     - ``credit_q`` stuck at 0 in ``!credit_q`` of ``drained``
+       (``kvb_credit``, line 47, rescale counter)
+     - survives
+     - The counter would report every credit back while one still waits in
+       ``credit_q``. With the count at its loaded value nothing is
+       outstanding, so a credit there is one more than was taken, which the
+       interface puts outside its contract (section K and V streams). When a credit
+       is in ``credit_q`` with one beat outstanding, both versions say
+       not drained. No legal input tells them apart, and the RTL assertion
+       ``credits_bounded`` fires on the over-return that would.
    * - 21
      - write clock of the state macro inverted (``kvb_state_ram``)
      - survives
@@ -213,9 +230,9 @@ The mutant figures use the default draw. Before is the sign-off run of
        returns for one row 13 cycles apart. Returns for one row are at least
        16 returns apart (Rundu-KVB interface, section Online-softmax
        update).
-   * - 95
+   * - 95 (98 in signoff-2)
      - ``update_context == send_context`` stuck at 1 (``kvb_return``, line
-       165)
+       167)
      - survives
      - The sender would take an arriving row for its current context even
        when the row belongs to another. Updates and sent rows follow the
@@ -233,8 +250,8 @@ The mutant figures use the default draw. Before is the sign-off run of
        In the K case of the held bursts its write has also waited at the
        banks, and K beat 1 of the held page comes 11 cycles after its R
        beat.
-   * - 102
-     - ``request`` stuck at 0 in ``if (!request)`` (``kvb_apb``, line 101)
+   * - 102 (19 in signoff-2)
+     - ``request`` stuck at 0 in ``if (!request)`` (``kvb_apb``, line 112)
      - survives
      - The request fields would follow the bus at every ``pclk`` edge instead
        of being held. The register file takes them within three ``clk``

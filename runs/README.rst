@@ -78,3 +78,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      - 0 judged (110 of 546 windows)
      -
+   * - `signoff-2 <signoff-2.rst>`_, whole sign-off
+     - 2026-12-20
+     - 1f6032f
+     - GDS, sign-off FAIL on an exception left without a path and the record row
+     - +19.5
+     - 0
+     - +9.8
+     - not kept
+     - 0 judged (110 of 546 windows)
+     - 26,856
