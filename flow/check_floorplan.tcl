@@ -381,6 +381,30 @@ proc repeater_kind {master_name} {
   return ""
 }
 
+# Whether a net is scan_en itself or reached from it through buffers, not inverted
+proc from_scan_enable {net} {
+  set parity 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set port [lindex [$net getBTerms] 0]
+    if {$port ne "" && [$port getName] eq "scan_en"} {
+      return [expr {$parity == 0}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [set kind [repeater_kind [[$driver getMaster] getName]]] eq ""} {
+      return 0
+    }
+    set parity [expr {$kind eq "inverter" ? 1 - $parity : $parity}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# A chain passes repeaters and, at its end, an AND with scan_en
 proc scan_loads {net} {
   set found {}
   set inverted {}
@@ -410,6 +434,12 @@ proc scan_loads {net} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend queue [list [$output getNet] [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+        }
+      } elseif {[string match AND2x* $master_name]} {
+        set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+        set output [$inst findITerm Y]
+        if {[from_scan_enable [$other getNet]] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $parity]
         }
       }
     }

@@ -59,8 +59,9 @@ check_floorplan: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/$(PLACED_STAGE).odb flow/ch
 	$(call layout_run,$(OPENROAD) -no_splash,flow/check_floorplan.tcl,check_placed,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT)/$(PLACED_STAGE).def)
 	@grep -h '^check: [0-9]* failures' $(LAYOUT_LOGS)/check_floorplan.log $(LAYOUT_LOGS)/check_placed.log
 
-# The check must fail on a bank moved 10 um east and on a pin moved onto the
-# reserved M6 track below it, every fourth from the first of the DEF's tracks
+# The check must fail on a bank moved 10 um east, on a pin moved onto the
+# reserved M6 track below it, every fourth from the first of the DEF's tracks,
+# and on chain 0's output gate cut from scan_en
 check_floorplan_mutants: $(LAYOUT)/$(PLACED_STAGE).odb flow/check_floorplan.tcl
 	awk '!done && /fakeram7_64x256 \+ (FIXED|FIRM|PLACED)/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 10000; break }; done = 1 } { print }' \
 	  $(LAYOUT)/$(PLACED_STAGE).def > $(LAYOUT)/mutant_macro.def
@@ -69,7 +70,9 @@ check_floorplan_mutants: $(LAYOUT)/$(PLACED_STAGE).odb flow/check_floorplan.tcl
 	  moving && /\+ (FIXED|PLACED)/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) = first + period * int(($$(i + 2) - first) / period); break }; moving = 0; done = 1 } \
 	  { print }' \
 	  $(LAYOUT)/$(PLACED_STAGE).def > $(LAYOUT)/mutant_pin.def
-	@for mutant in macro pin; do \
+	sed 's/ ( scan_out_gate_0 B )//' $(LAYOUT)/$(PLACED_STAGE).def > $(LAYOUT)/mutant_gate.def
+	@! cmp -s $(LAYOUT)/$(PLACED_STAGE).def $(LAYOUT)/mutant_gate.def || { echo "check_floorplan: the gate mutant no longer applies"; exit 1; }
+	@for mutant in macro pin gate; do \
 	  if $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT)/mutant_$$mutant.def $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
 	       > $(LAYOUT_LOGS)/check_mutant_$$mutant.log 2>&1; then \
 	    echo "check_floorplan passed the $$mutant mutant"; exit 1; \
