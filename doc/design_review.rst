@@ -8,8 +8,7 @@ timing, power and the floorplan) and reported the faults they could show. The
 plan, now the specification, was fixed for every finding below, and no
 requirement was eased.
 
-The last column names the test or run that covers each finding. A run marked
-planned does not exist yet, and this table is updated as each one lands. The
+The last column names the test or run that covers each finding. The
 testbench runs named here passed in the simulator and in the sign-off bench
 check at commit d132d7c. The model self-tests ran with
 ``python3 -m unittest model.test_kvb_softmax model.test_kvb_model`` (22 tests,
@@ -114,8 +113,9 @@ all passing).
      - serious
      - The limits set the IR corner to SS, and the grid and via stacks are
        sized for it.
-     - Sign-off ir check at SS (planned). The placement stage's estimate at
-       SS with default activity is 1.17% (runs/place-contexts8.rst).
+     - Sign-off ir check at SS with the workload's activity: 1.23% on VDD
+       and 1.17% on VSS in run signoff-2 (passes). The placement stage's
+       estimate was 1.17% (runs/place-contexts8.rst).
    * - R10
      - An AXI error on a K burst was visible only in a polled status
        register, while the engines consumed the bad page.
@@ -142,8 +142,8 @@ all passing).
        clocks a flop with a reset.
      - Four-state reset simulation in which no control output is unknown
        after reset: ``make check-reset-rtl`` passes on the RTL. The hazard
-       shows only in a netlist, where ``make check-reset-netlist`` runs on
-       the final netlist (planned).
+       shows only in a netlist: ``make check-reset-netlist`` passes on the
+       final netlist of run signoff-2 (958 samples, none unknown).
    * - R13
      - A core reset of a few cycles during an APB access drops the
        acknowledge while the request is still high, and the core then repeats
@@ -175,7 +175,7 @@ all passing).
        reserved tracks.
      - CI's unconnected-supply check in the placement stage (passes, and
        fails on a bank with its supply vias removed). Sign-off grid and ir
-       checks (planned).
+       checks in run signoff-2 (pass, 1.23% on VDD).
    * - R16
      - West outputs were judged as if the clock tree's insertion delay were
        charged to the 420 ps budget.
@@ -184,7 +184,8 @@ all passing).
        arrival. The specification adds that every output comes straight
        from a register at its edge and every input goes straight into one.
      - Sign-off sdc check in the early run on the placed design (passes).
-       Slack on the port paths in the full sign-off (planned).
+       Slack on every path, ports included, in run signoff-2: +19.5 ps at
+       SS, and port skew 17.7 ps against 46.9 ps (passes).
    * - R17
      - Hold at the macro inputs (55 ps after derating, against 36 to 45 ps
        clock-to-output at FF) needs roughly 1,500 to 7,000 delay cells in the
@@ -193,8 +194,13 @@ all passing).
      - The delay cells are counted in the cell estimate and the channel
        density. Each bank's registers share its clock leaf, and the delay
        cells sit at the register outputs before the fan-out.
-     - Hold at FF in the first full pass, with the hold-buffer count in its
-       run record (planned).
+     - Hold passes at both corners in run signoff-2 (+9.8 ps worst). The
+       layout of run signoff-3 holds 31,525 hold buffers, far above the
+       estimate. A script over its netlist found that the last buffer of a
+       chain feeds a scan input in 13,373 cases, a flop's data input in
+       1,261 and another pin, the macro inputs among them, in 757, so the
+       scan links take most of them. Utilization after them is 46.95% (own
+       check).
    * - R18
      - The rounded core of 195 by 245 um is 45.1% utilized, not 46%.
      - minor

@@ -88,3 +88,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - not kept
      - 0 judged (110 of 546 windows)
      - 26,856
+   * - `signoff-3 <signoff-3.rst>`_, whole sign-off
+     - 2026-12-20
+     - c73cbcc
+     - GDS, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +9.8
+     - 10 congested cells at global route, cleared in detailed route
+     - 0 judged (110 of 546 windows); router 97 markers on M8 supply spacing
+     - 26,856

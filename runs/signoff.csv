@@ -5,7 +5,7 @@ kvb,cell_area_um2,13612.8
 kvb,core_area_um2,50441
 kvb,die_area_um2,52633.8
 kvb,excepted_endpoints,44596
-kvb,exceptions,13
+kvb,exceptions,12
 kvb,hold_slack_ns,0.009801
 kvb,max_delays_ns,10.937
 kvb,period_ns,0.937
