@@ -9,9 +9,9 @@ plan, now the specification, was fixed for every finding below, and no
 requirement was eased.
 
 The last column names the test or run that covers each finding. The
-testbench runs named here passed in the simulator and in the sign-off bench
-check at commit d132d7c. The model self-tests ran with
-``python3 -m unittest model.test_kvb_softmax model.test_kvb_model`` (22 tests,
+testbench runs named here passed in the simulator at commit 1f6032f and in
+the sign-off bench check of run signoff-3. The model self-tests ran with
+``python3 -m unittest model.test_kvb_softmax model.test_kvb_model`` (25 tests,
 all passing).
 
 .. list-table::
