@@ -91,3 +91,8 @@ load_ff = 8
 [[goal]]
 figure = "bench_page_cycles"
 max = 140
+
+# Outline fixed at RTL freeze: die 205.200 by 256.500 um
+[[goal]]
+figure = "die_area_um2"
+max = 52634
