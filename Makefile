@@ -138,7 +138,7 @@ lint:
 	$(LINT_RUN) > $(BUILD)/lint/lint.log 2>&1 || { cat $(BUILD)/lint/lint.log; exit 1; }
 
 # Sign-off checks of every landing, and the early check of the constraints; both run, and either fails it
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 signoff-landing:
