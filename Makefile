@@ -193,7 +193,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; \
 	signoff run $(CONFIG) -j 6 $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory -k checks || failed=1; \
+	$(MAKE) --no-print-directory -k checks check_pin_order || failed=1; \
 	exit $$failed
 
 # The protocol models come with model/model.mk

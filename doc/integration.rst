@@ -1,86 +1,398 @@
 Rundu-KVB integration notes
 ===========================
 
-These notes are for the chip team that places ``kvb`` eight times, once in
-each attention core. What is seen at the ports and registers is in the
-interface document (Rundu-KVB interface), and the reasons behind the sizes are
-in the specification (Rundu-KVB specification). Here we collect what the
-chip level has to provide or respect.
+``kvb`` is the key-value streaming buffer of one attention core, a flat
+ASAP7 block with ten SRAM macros that the chip places eight times. It reads
+pages over AXI on its west edge, streams K and V rows to the score and value
+engines that abut its east edge, and is set up over APB from the north. These
+notes give what the chip level must provide or respect. What is seen at the
+ports and registers is in the interface document (Rundu-KVB interface), and
+the reasons behind the sizes are in the specification (Rundu-KVB
+specification).
 
-Block outline and pins
-----------------------
+Each measured figure names the run whose layout it was taken from, which is
+the layout that is handed off. ``make handoff`` prints every such figure from
+that run's reports (see Deliverables below).
 
-The block is a rectangle 1.25 times as tall as it is wide, with its long
-edges west and east. The outline is computed by the floorplan stage from the
-synthesized netlist at 46% utilization and freezes with the RTL. The current
-figures (run place-contexts8) are a die of 204.984 by 256.230 um and a core
-of 200.664 by 250.830 um.
+Outline
+-------
+
+The outline was computed by the floorplan at 46% utilization with an aspect
+of 1.25 and was frozen with the RTL. It does not change with later layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 205.200
+     - 256.500
+     - 52,634
+   * - core
+     - 200.880
+     - 251.100
+     - 50,441
+
+The core sits 2.160 um inside the die on the west and east edges and 2.700 um
+on the north and south edges. The south edge has no pins.
+
+Pins and pin order
+------------------
+
+Every signal pin lies on the die edge beside the logic that uses it, with a
+depth of 0.240 um, and none sits on a reserved track.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - interfaces
-     - pin layers
+     - ports
+     - pins
+     - layers
    * - west
-     - AXI4 read master (``axi_``), descriptors (``desc_``)
-     - M4 and M6
+     - ``axi_``, ``desc_``
+     - 397
+     - M4 and M6, alternating
    * - east
-     - K, V and rescale streams, score return (``k_``, ``v_``,
-       ``rescale_``, ``score_``)
-     - M4 and M6
+     - ``k_``, ``v_``, ``rescale_``, ``score_``
+     - 1,250
+     - M4 and M6, alternating
    * - north
-     - APB (``apb_``), scan (``scan_``), ``clk``, ``pclk``, ``rst_n``,
-       ``presetn``
-     - M5 and M7
+     - ``apb_``, ``scan_``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - 118
+     - M5 and M7, alternating
 
-``make floorplan`` writes the pin order to ``build/kvb/pin_order.txt``, one
-line a pin with its edge, layer and position. The east edge abuts the score
-and value engines, so its pins line up with theirs when both blocks take
-their order from that file.
+The pin order is committed as ``doc/kvb_pins.csv``. It has one row for each
+signal pin with its edge, its index along that edge, its name, direction and
+layer, the position of its centre along the edge and its width. Positions
+count in um from the south-west corner of the die, so west and east pins are
+ordered from south to north and north pins from west to east. For example,
+the row ``east,728,k_valid,OUTPUT,M6,108.624,0.032`` places ``k_valid`` on
+M6 with its centre 108.624 um above the south edge. The file's first line
+names the make target and the layout it was written from.
 
-Routing over the block
+The score and value engines abut the east edge and take their pin order from
+this file, so that their pins line up with ours without a channel. ``make
+check_pin_order`` compares the file with the pins of the routed layout and
+fails on any pin that is missing, extra, moved or out of order.
+
+Clocks
+------
+
+``clk`` (0.937 ns) and ``pclk`` (10 ns) are asynchronous to each other and
+enter on the north edge near its middle, ``clk`` on M7 at x = 102.544 um and
+``pclk`` on M7 at x = 101.584 um. Each has its own tree inside the block,
+built from the pin.
+
+.. list-table:: Clock arrival at the block's registers and macros
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion delay (ps)
+     - earliest to latest (ps)
+     - skew (ps)
+     - arrival for the port budgets (ps)
+   * - ``clk``
+     - SS
+     - @FIGURE:clk_latency_ss_ps@
+     - @FIGURE:clk_range_ss_ps@
+     - @FIGURE:clk_skew_ss_ps@
+     - @FIGURE:clk_budget_arrival_ss_ps@
+   * - ``clk``
+     - FF
+     - @FIGURE:clk_latency_ff_ps@
+     - @FIGURE:clk_range_ff_ps@
+     - @FIGURE:clk_skew_ff_ps@
+     - @FIGURE:clk_budget_arrival_ff_ps@
+   * - ``pclk``
+     - SS
+     - @FIGURE:pclk_latency_ss_ps@
+     - @FIGURE:pclk_range_ss_ps@
+     - @FIGURE:pclk_skew_ss_ps@
+     - @FIGURE:pclk_budget_arrival_ss_ps@
+   * - ``pclk``
+     - FF
+     - @FIGURE:pclk_latency_ff_ps@
+     - @FIGURE:pclk_range_ff_ps@
+     - @FIGURE:pclk_skew_ff_ps@
+     - @FIGURE:pclk_budget_arrival_ff_ps@
+
+The first three columns are the project's clock-skew check on the layout of
+run @FIGURE:run@, with extracted parasitics and an ideal edge at the clock
+pin. The last is the mean arrival that sign-off computed in the same run and
+counts the port budgets from. It is timed with the constraints' outside
+driver at the clock pin and their OCV derate, so it lies above the first
+column. The skew limit of the specification is 80 ps.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The chip's tree must therefore reach the block's ``clk``
+pin one mean insertion delay before it reaches the registers of the abutting
+engines, or the engines must absorb the difference in their own budgets. In
+the hand-off SDC each budget is tied to one register's clock pin
+(``-reference_pin``), whose arrival stands for that mean.
+
+Port budgets and loads
 ----------------------
 
-Signals inside the block use M1 to M7. M8 and M9 carry power only. Every
-fourth M6 and M7 track, counted from the first track of the layer's grid in
-the block's DEF, is kept free of wires, pins and straps, so chip-level routes
-can cross the block on those tracks. The hand-off LEF must not turn those
-tracks into obstructions, or it would block the very routes they are kept
-for.
+In ``func`` the outside world may use the share of the clock period below,
+and the block keeps to the rest. The outside driver is a
+``BUFx2_ASAP7_75t_L`` at every input, and each output drives the load given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - input delay, max (ps)
+     - output delay, max (ps)
+     - load (fF)
+   * - west
+     - ``axi_``
+     - 375 of ``clk``
+     - 420 of ``clk``
+     - 8
+   * - west
+     - ``desc_``
+     - 470 of ``clk``
+     - 420 of ``clk``
+     - 8
+   * - east
+     - ``k_``, ``v_``, ``rescale_``, ``score_``
+     - 375 of ``clk``
+     - 330 of ``clk``
+     - 4
+   * - north
+     - ``apb_``
+     - 4,000 of ``pclk``
+     - 4,000 of ``pclk``
+     - 8
+   * - north
+     - ``scan_``
+     - 4,000 of ``clk`` and of ``pclk``
+     - 4,000 of ``clk`` and of ``pclk``
+     - 8
+
+The scan ports are timed against both clocks because the layout picks which
+chain holds the ``pclk`` flops. In ``func`` they are held constant by
+``scan_en`` = 0. ``rst_n`` and ``presetn`` have an input delay of 0 against
+their own clock, and in place of a setup check every path from them is
+bounded to one ``clk`` period (0.937 ns).
+
+Every minimum delay is 0, and hold is met at SS and FF with 8 ps of
+uncertainty. Every output comes straight from a register placed at its edge
+and every input goes straight into one. The exceptions are the seven
+handshake outputs, which also pass an AND with ``rst_n`` (``apb_ready`` with
+``presetn``), and a few ready and valid inputs that feed a little logic
+before their register.
+
+In ``shift`` both clocks run at 10 ns and every port is held to 4,000 ps of
+its clock, with 8 fF on every output.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are
+asynchronous at the pin, and each passes a two-flop synchronizer before use,
+so the block's state follows two or three edges after the pin. ``rst_n`` must
+be held low for at least two ``clk`` periods and ``presetn`` for at least two
+``pclk`` periods. The chip must also reset the AXI slave and the score and
+value engines with ``rst_n``, since it is the ARESETn of the AXI interface.
+
+.. list-table:: A reset of one domain alone, as seen at the ports
+   :header-rows: 1
+
+   * - reset
+     - at the ports
+     - what keeps running
+   * - ``rst_n`` low
+     - ``axi_arvalid``, ``axi_rready``, ``desc_ready``, ``score_ready``,
+       ``k_valid``, ``v_valid`` and ``rescale_valid`` are low in every cycle
+       in which the pin is low. Reads outstanding on AXI are forgotten, and
+       R beats that still come are dropped. An APB access to any register
+       but ``APB_STATUS`` ends after one wait state with ``apb_slverr`` = 1.
+       After the release ``desc_ready`` stays low until software sets
+       ``CTRL.ENABLE``.
+     - The APB slave. ``apb_ready`` keeps working.
+   * - ``presetn`` low
+     - ``apb_ready`` is low in every cycle in which the pin is low.
+     - The core, its registers and all AXI and stream traffic.
+
+The handshake outputs follow the reset pin through logic, not through a
+register. That path is bounded in the block to one ``clk`` period including
+the output budget (one ``pclk`` period for ``apb_ready``), so that a reset
+asserted a full cycle before an edge is seen by the peer at that edge. The
+complete list of outcomes, including APB accesses cut by a short core reset,
+is in the interface document (Rundu-KVB interface, section Clocks and
+resets).
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. Its grid has M1 and M2 rails,
-vertical M5 straps, horizontal M8 straps and vertical M9 straps, and the
-chip feeds it from above on M9. The static IR-drop limit of the
-specification is 2% of 0.63 V (12.6 mV) at SS, 100 C, and it is shared with
-the chip's own grid, since the drops add. The block's share is what its
-sign-off measures from the M9 pins. Each bank is taken at 4 mW, the state
-macro at 1.5 mW and the page-list macro at 1 mW.
+The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS). Standard cells take
+them from M1 and M2 rails, which narrow vertical M5 straps join to the main
+grid of horizontal M8 and vertical M9 straps. The M9 straps are the block's
+only supply pins, and the chip grid connects to them. Each runs the core's
+full height, so the chip can drop its connections anywhere along it.
 
-Clocks, resets and modes
-------------------------
+.. list-table:: Main straps
+   :header-rows: 1
 
-``clk`` runs at 0.937 ns and ``pclk`` at 10 ns, asynchronous to each other.
-Both enter at the north edge. Port budgets count from the mean clock arrival
-at the block's registers, so the chip's clock tree must deliver ``clk`` to
-the block and to the abutting engines with the same insertion delay at that
-point, within the skew the chip allows for port paths.
+   * - layer
+     - direction
+     - width (um)
+     - pitch of one net (um)
+     - first centre, VDD (um)
+     - first centre, VSS (um)
+     - count
+     - pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.12
+     - y = 5.264
+     - y = 7.824
+     - 49 each
+     - no
+   * - M9
+     - vertical
+     - 1.6
+     - 10.24
+     - x = 4.720
+     - x = 9.840
+     - 20 VDD, 19 VSS
+     - yes
 
-``rst_n`` must be held low for at least two ``clk`` periods and ``presetn``
-for at least two ``pclk`` periods. A core reset may be shorter than a
-``pclk`` period: an APB access that it cuts still ends, with an error.
-``rst_n`` is
-also the ARESETn of the AXI interface and must reset the AXI slave and the
-score and value engines with the block.
+The specification limits the static IR drop to 2% of 0.63 V (12.6 mV) on each
+rail at SS and 100 C. The block's drop was computed by sign-off with an ideal
+supply held at every M9 pin, with each bank at 4 mW, the state macro at
+1.5 mW, the page list at 1 mW and the cells at the workload's activity
+(@FIGURE:power_mw@ mW in all).
 
-In the scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. There
-are 16 chains from ``scan_in[i]`` to ``scan_out[i]``: fifteen on ``clk`` and
-one on ``pclk``. The five synchronizer first stages are not on any chain.
-``build/kvb/scan_chains.txt`` lists each chain in shift order. The clock gates
-are transparent while ``scan_en`` is 1.
+.. list-table:: Static IR drop at SS, ideal supply at the M9 pins
+   :header-rows: 1
+
+   * - rail
+     - drop (%)
+     - drop (mV)
+   * - ``VDD``
+     - @FIGURE:ir_drop_vdd_pct@
+     - @FIGURE:ir_drop_vdd_mv@
+   * - ``VSS``
+     - @FIGURE:ir_drop_vss_pct@
+     - @FIGURE:ir_drop_vss_mv@
+
+These are from run @FIGURE:run@. The chip grid's own drop, from its bumps down
+to our M9 pins, adds to the figures above, so the chip must budget for both.
+For example, if the chip allows 3% from its bumps to the cells, a block drop
+of 1.2% leaves 1.8% for the chip grid down to our M9 pins. Current density is
+not judged by sign-off.
+
+Routing over the block
+----------------------
+
+Signals inside the block use M1 to M7, and M8 and M9 carry power only. Every
+fourth track of M6 and of M7, counted from the first track of the layer's grid
+in the block's DEF, is kept free of wires, pins and straps, so that chip
+routes can cross the block on them.
+
+.. list-table:: Reserved tracks
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - track pitch (um)
+     - reserved centres (um)
+     - reserved tracks
+   * - M6
+     - horizontal
+     - 0.064
+     - y = 0.016 + 0.256 k
+     - 1,002 of 4,008
+   * - M7
+     - vertical
+     - 0.064
+     - x = 0.016 + 0.256 k
+     - 802 of 3,206
+
+The hand-off LEF leaves each reserved track open by 48 nm on either side of
+its centre, which is half a minimum-width wire and one spacing, so a chip
+route of minimum width on the track meets the spacing rules. A wider chip
+wire on these tracks does not fit.
+
+Scan
+----
+
+The block has full scan in 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_en`` = 1 selects the shift mode, in which every flop on a chain takes
+its scan input and every clock gate passes the clock. Both clocks shift at
+10 ns. No chain mixes clocks, and the five first stages of the reset and
+handshake synchronizers are on no chain.
+
+.. list-table:: Chains of run @FIGURE:run@
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - all but chain @FIGURE:pclk_chain@
+     - ``clk``
+     - @FIGURE:clk_chain_lengths@
+   * - @FIGURE:pclk_chain@
+     - ``pclk``
+     - @FIGURE:pclk_chain_length@
+
+ASAP7's scan flop drives only an inverted output, so a chain may invert the
+data it shifts. The chain file, written by the clock-tree stage, lists each
+chain in shift order with its clock, length and the polarity of every flop
+and of the chain's output. It is handed off as ``scan_chains.txt``. In
+``func`` ``scan_en`` must be held at 0, and each ``scan_out`` is then 0.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/kvb/views/``
+and ``make check_views`` checks them against the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``kvb.lef``
+     - abstract with pins and obstructions, leaving open the reserved M6 and
+       M7 tracks and one spacing round each pin. Supply pins are on M9.
+   * - ``kvb_SS.lib``, ``kvb_TT.lib``, ``kvb_FF.lib``
+     - timing models of ``func``, one corner each, each written in a session
+       of its own from the SDC without its driving cell
+   * - ``kvb_SS.spef``, ``kvb_TT.spef``, ``kvb_FF.spef``
+     - parasitics, one file a corner
+   * - ``kvb_func.sdc``, ``kvb_shift.sdc``
+     - the constraints of each mode as the block was timed at SS, with the
+       port budgets resolved to this layout's clock arrival
+   * - ``kvb_pins.csv``
+     - the pin order, as committed in ``doc/kvb_pins.csv``
+   * - ``kvb.v``, ``kvb.gds``
+     - final netlist without fill and tap cells, and layout
+
+ASAP7 has a single set of extraction rules, with no maximum or minimum RC
+variant. The three SPEF files are therefore the same extraction, with the
+kit's via resistances, under the names of the corners that use it. Sign-off
+times its slow, typical and fast corners with that one extraction too.
+
+The models carry the block's OCV derate on their setup and hold checks but
+not on their clock-to-output and clock-tree arcs, so the chip level must put
+``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on each ``kvb``
+instance. Path exceptions that end at a port (the reset bounds on the
+handshake outputs) are not in the models, which are therefore tighter there
+than the block.
+
+The macros have typical timing views only. Inside the block their delays and
+checks carry a 10% derate, and every path through a macro is an estimate at
+SS and FF, in the block's sign-off and in these models alike.
 
 Bring-up
 --------
@@ -104,33 +416,35 @@ the pass's last V beat, so the engine must return V credits only for beats
 that it has used. The error bits of a pass are conclusive on its last beat
 (``k_last``, ``v_last``), and an engine judges the pass there.
 
-Hand-off views
---------------
+Deliverables
+------------
 
-``make views`` writes the views of the routed block into ``build/kvb/views/``
-and ``make check_views`` checks them against the layout.
+``make handoff HANDOFF_RUN=NAME`` collects what the chip team receives into
+``build/kvb/handoff/``, with an index that names the source and checksum of
+each file. The timing, IR, DRC and LVS reports come from the whole sign-off
+run (``make signoff``), and the reports of the three manufacturability rules
+and the clock skew from the project's own checks on the same layout. The
+folder also holds these notes with the run's figures filled in. The target
+fails if a file or report is missing, if the sign-off verdict is not a pass,
+or if sign-off judged another DEF or GDS than the one handed off.
 
-.. list-table::
-   :header-rows: 1
+What is not signed off
+----------------------
 
-   * - file
-     - contents
-   * - ``kvb.lef``
-     - abstract with pins and obstructions. The reserved M6 and M7 tracks and
-       a spacing round each pin are left open. Supply pins are on M9 only.
-   * - ``kvb_SS.lib``, ``kvb_TT.lib``, ``kvb_FF.lib``
-     - timing models, one corner each, written from the SDC without its
-       driving cell
-   * - ``kvb.sdc``
-     - the ``func`` constraints as the block was timed, with the port
-       budgets resolved to this layout's clock arrival
-   * - ``kvb.v``, ``kvb.spef``, ``kvb.gds``
-     - final netlist, parasitics (ASAP7 has one set of extraction rules, so
-       one file serves all corners) and layout
+Sign-off judges the block alone. The following are checked only by the
+project's own checks, or not at all.
 
-The models carry the block's OCV derate on their setup and hold checks but
-not on their clock-to-output and clock-tree arcs, so the chip level must put
-``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on each ``kvb``
-instance. Path exceptions that end at a port (the reset bounds on the
-handshake outputs) are not in the models, which are therefore tighter there
-than the block.
+* The hand-off views. The LEF, the models and the pin order are held to the
+  layout by ``make check_views`` and ``make check_pin_order``. The SPEF files
+  are read back only by the check of the models, and the SDC files are not
+  checked further.
+* Timing across the block's edge. No flat timing of the chip with the block
+  inside has been run, and the models leave out the port exceptions named
+  above.
+* The IR drop of the chip grid and the current density in the block's
+  straps.
+* The macros' timing at SS and FF, which is estimated from their typical
+  views.
+* The detailed router's own check reports spacing markers between the
+  ``VDD`` and ``VSS`` straps on M8, which stand 0.96 um apart where its rule
+  for wide wires asks 1.0 um. The sign-off DRC deck does not flag them.

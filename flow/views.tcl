@@ -7,13 +7,21 @@ set routed_db [setting_from_env ROUTED_DB $results_dir/final.odb]
 set views_dir [setting_from_env VIEWS_DIR $results_dir/views]
 file mkdir $views_dir
 
-# One corner a session, with the functional constraints. With several corners
-# loaded, a model does not keep to its own corner's delays.
+# One corner a session. With several corners loaded, a model does not keep to
+# its own corner's delays.
 dict set corner_tags tt TT
 set corner [setting_from_env VIEW_CORNER ss]
+set mode [setting_from_env VIEW_MODE func]
+
+# Extraction rules by corner. The kit's rules hold a single density model, so
+# every corner is extracted with the same file, as sign-off does.
+set rcx_rules [dict create]
+foreach name {ss tt ff} {
+  dict set rcx_rules $name $platform_dir/rcx_patterns.rules
+}
 
 proc load_corner {sdc} {
-  global corner routed_db results_dir
+  global corner mode routed_db results_dir
   foreach library [corner_libraries $corner] {
     read_liberty $library
   }
@@ -22,7 +30,7 @@ proc load_corner {sdc} {
 
   # Port budgets count from the built tree's mean arrival
   set ::clock_tree_built 1
-  set ::env(KVB_MODE) func
+  set ::env(KVB_MODE) $mode
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   report_checks -path_delay max -group_path_count 1 -format end
@@ -67,6 +75,30 @@ if {$step eq "lef"} {
   }
   close $file
 
+} elseif {$step eq "spef"} {
+  read_db $routed_db
+
+  # Cut resistances from the kit's RC settings (kilohms there, ohms here).
+  # The technology LEF gives vias none, and sign-off extracts with these.
+  set tech [ord::get_db_tech]
+  set file [open $platform_dir/setRC.tcl]
+  set cuts 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+      [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $file
+  if {$cuts == 0} {
+    error "views: no via resistances in $platform_dir/setRC.tcl"
+  }
+  puts "views: resistances of $cuts cut layers from $platform_dir/setRC.tcl"
+
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
+  write_spef [setting_from_env VIEW_SPEF ""]
+
 } elseif {$step eq "liberty"} {
   # Without set_driving_cell, which write_timing_model would count into every arc
   load_corner [setting_from_env VIEW_SDC $views_dir/views.sdc]
@@ -75,7 +107,7 @@ if {$step eq "lef"} {
 
 } elseif {$step eq "sdc"} {
   load_corner [setting_from_env VIEW_SDC $sdc_file]
-  write_sdc $views_dir/$design.sdc
+  write_sdc $views_dir/${design}_$mode.sdc
 
 } elseif {$step eq "layout_arrivals"} {
   # The layout timed at one corner, for the check of its model. The model
