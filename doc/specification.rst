@@ -518,27 +518,51 @@ requirement after derating).
      - width (um)
      - contents
    * - west strip
-     - about 40
-     - AXI input registers, fill engine and beat assembly, descriptor queue,
-       page list macro with its pins facing east
+     - 19.76
+     - AXI input registers, part of the fill engine and beat assembly,
+       descriptor queue, page list macro with its pins facing east
    * - low bank column
      - 33.25
      - the four low banks, pins facing east
    * - column channel
-     - about 20
+     - 23.07
      - low capture registers, pair select, low write registers
    * - high bank column
      - 33.25
      - the four high banks, pins facing east
    * - east strip
-     - about 67
+     - 91.54
      - high capture registers, the K output pipeline beside the K banks, and
        beside the V banks the V and rescale output pipelines, the softmax
        pipeline, the state macro, the context rescale buffers and the score
        return input
 
+The widths add up to the core width of 200.88 um. The floorplan asks for a
+west strip of 19 um and a channel of 23 um, and then moves each column by up
+to half a strap step (1.28 um) so that its pin edge lies midway between two
+M5 straps. The west strip holds little logic, because the fill engine's
+registers are pulled toward the write pins in the column channel, so it is
+kept narrow and the width goes to the channel and the east strip.
+
 K banks fill the north half of each column and V banks the south half. The
 height of the bank stack decides whether the core is tall enough.
+
+Every bank has its read pins at one end of its pin edge, its write pins in
+the middle and its address and control pins at the other end. Six banks are
+mirrored (MY), with the read pins at the south end. The lower K bank of each
+column (pair 0) is turned by 180 degrees (R180) instead, so that its read
+pins face those of the K bank above it across the halo, and the pair select
+takes both inputs from one place. With both K banks mirrored, the 256 read
+bits of the lower bank ran north past its own write pins to the pair select,
+and the global route was congested there. The V half stays mirrored, because
+turning its lower bank brings both read fields together beside the state
+macro and the V output pipeline, where the congestion was worse.
+
+A cell-free lane 3 um wide runs along the pin edge of each column over the
+whole stack, starting four sites beyond the halo. It leaves routing room for
+the buses that pass the pin fields (the V read bus and the write data, which
+reaches all four banks of a column) and keeps the write registers and their
+hold buffers just beyond it.
 
 .. list-table:: Height of the core
    :header-rows: 1
@@ -559,11 +583,14 @@ height of the bank stack decides whether the core is tall enough.
    * - core
      - 241.9
 
-The east strip is the densest region, at about 40%. The softmax pipeline, the
-state macro and the rescale buffers sit there and not in a south band, which
-has no room for them. Each bank's address and write registers hang on the same
-clock leaf as the bank's clock pin, and their hold buffers sit at the register
-outputs before the fan-out.
+The east strip is the densest region. Its K half is 48% full after placement
+and 60% in the routed layout, its V half 39% and 47%, against 36% and 52% in
+the column channel and 9% and 13% in the west strip (run floorplan-balance,
+counted over the rows of each region). The softmax pipeline, the state macro
+and the rescale buffers sit there and not in a south band, which has no room
+for them. Each bank's address and write registers hang on the same clock leaf
+as the bank's clock pin, and their hold buffers sit at the register outputs
+before the fan-out.
 
 Pins sit on the edge beside the logic that uses them, and never on a reserved
 track.

@@ -94,7 +94,9 @@ set bank_width [expr {[$bank_master_db getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master_db getHeight] / double($dbu)}]
 
 # Each half of the bank stack holds two banks a halo apart, and the channel
-# lies between the halves.
+# lies between the halves. The lower K bank of each column is turned R180, so
+# that its read pins face those of the bank above and the pair's read bus no
+# longer runs past its write pins.
 set stack_height [expr {4 * $bank_height + 2 * $macro_halo + $half_channel}]
 set north_band [expr {$core_height - $south_band - $stack_height}]
 puts [format "floorplan: bank stack 4 x %.1f + 2 x %.1f halo + %.1f channel = %.1f um; south band %.1f, north band %.1f of %.1f um" \
@@ -152,8 +154,9 @@ foreach bank $banks {
   set y [dict get $half_rows $stream$pair]
   # Without -exact the macro moves the few nm that put its pins on the routing
   # tracks; an exact row position left every macro pin without an access point.
-  place_macro -macro_name $name -location [list $x $y] -orientation MY
-  puts [format "floorplan: bank %-32s %s pair %d %-4s at (%.3f, %.3f) MY" $name $stream $pair $half $x $y]
+  set orientation [expr {"$stream$pair" in $turned_banks ? "R180" : "MY"}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  puts [format "floorplan: bank %-32s %s pair %d %-4s at (%.3f, %.3f) %s" $name $stream $pair $half $x $y $orientation]
 }
 
 # Page list in the north-west corner, state macro in the east strip beside the V banks
@@ -175,6 +178,17 @@ puts [format "floorplan: page list %s at (%.3f, %.3f) MY, state %s at (%.3f, %.3
 
 foreach inst [concat $banks $state_macros $page_list_macros] {
   $inst setPlacementStatus FIRM
+}
+
+# Cell-free lanes along the pin faces of both columns, over the whole stack,
+# for the buses that run past the pin fields. Each lane starts four sites past
+# the halo, so that the two-site cap at the end of every row stays outside it,
+# because placement stops on a fixed cell under a blockage.
+set stack_top [expr {[dict get $half_rows K1] + $bank_height}]
+foreach x [list $west_column_x $east_column_x] {
+  set lane_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width}]
+  create_blockage -region [list $lane_x $stack_y [expr {$lane_x + $pin_lane}] $stack_top]
+  puts [format "floorplan: lane %.3f to %.3f um, from %.3f to %.3f um" $lane_x [expr {$lane_x + $pin_lane}] $stack_y $stack_top]
 }
 
 # Taps, with rows cut a halo away from the macros

@@ -16,7 +16,7 @@ layout_run = @mkdir -p $(LAYOUT_LOGS); echo "$(3), log in $(LAYOUT_LOGS)/$(3).lo
   || { tail -n 30 $(LAYOUT_LOGS)/$(3).log; exit 1; }
 
 .PHONY: floorplan power_grid global_place scan_stitch detail_place layout_picture doc_picture doc_picture_routed \
-  check_floorplan check_floorplan_mutants
+  check_floorplan check_floorplan_mutants region_density region_density_global region_density_mutants
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 power_grid: $(LAYOUT)/2_pdn.odb
@@ -52,6 +52,34 @@ doc_picture: $(LAYOUT)/4_place_detail.odb flow/picture.tcl
 
 doc_picture_routed: $(LAYOUT)/final.def flow/picture.tcl
 	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture_routed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=doc/layout_routed.png)
+
+# Cell density by region of the placed design, and after global route with
+# the congested routing cells of each region
+region_density: $(LAYOUT)/$(PLACED_STAGE).odb flow/region_density.tcl
+	$(call layout_run,$(OPENROAD) -no_splash,flow/region_density.tcl,region_density,REGION_DEF=$(LAYOUT)/$(PLACED_STAGE).def)
+	@grep '^region:' $(LAYOUT_LOGS)/region_density.log
+
+region_density_global: $(LAYOUT)/6_global_route.odb flow/region_density.tcl
+	$(call layout_run,$(OPENROAD) -no_splash,flow/region_density.tcl,region_density_global,REGION_DEF=$(LAYOUT)/6_global_route.def REGION_CONGESTION=$(LAYOUT)/6_global_route_congestion.rpt)
+	@grep '^region:' $(LAYOUT_LOGS)/region_density_global.log
+
+# The report must stop on a bank moved 10 um east, out of its column, and on
+# a congestion marker whose box it cannot read
+region_density_mutants: $(LAYOUT)/6_global_route.odb flow/region_density.tcl
+	awk '!done && /fakeram7_64x256 \+ (FIXED|FIRM|PLACED)/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 10000; break }; done = 1 } { print }' \
+	  $(LAYOUT)/6_global_route.def > $(LAYOUT)/mutant_region_column.def
+	{ cat $(LAYOUT)/6_global_route_congestion.rpt; printf 'violation type: Vertical congestion\n\tbbox = [60.0, 130.0] - [60.5, 130.5]\n'; } \
+	  > $(LAYOUT)/mutant_region_congestion.rpt
+	@for mutant in column congestion; do \
+	  def=$(LAYOUT)/6_global_route.def; report=$(LAYOUT)/6_global_route_congestion.rpt; \
+	  [ $$mutant = column ] && def=$(LAYOUT)/mutant_region_column.def; \
+	  [ $$mutant = congestion ] && report=$(LAYOUT)/mutant_region_congestion.rpt; \
+	  if $(LAYOUT_ENV) REGION_DEF=$$def REGION_CONGESTION=$$report $(OPENROAD) -no_splash -exit flow/region_density.tcl \
+	       > $(LAYOUT_LOGS)/region_mutant_$$mutant.log 2>&1; then \
+	    echo "region_density passed the $$mutant mutant"; exit 1; \
+	  fi; \
+	  grep -E '^Error: .*region: ' $(LAYOUT_LOGS)/region_mutant_$$mutant.log || { tail -n 20 $(LAYOUT_LOGS)/region_mutant_$$mutant.log; exit 1; }; \
+	done
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check_floorplan: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/$(PLACED_STAGE).odb flow/check_floorplan.tcl

@@ -17,10 +17,12 @@ DETAILED_ROUTE_ARGS ?=
 HOLD_SLACK_MARGIN ?=
 SETUP_SLACK_MARGIN ?=
 ROUTE_SETUP_LIMIT ?=
-# The global route leaves 14 to 17 congested routing cells at the mouths of
-# the bank channels, and the detailed router clears them (the sign-off
-# routing check passed on that layout), so a few dozen are let through.
-ROUTE_OVERFLOW_LIMIT ?= 30
+# The floorplan leaves 2 congested routing cells, each one track over the
+# derated capacity beside a bank pin field, and the detailed router clears
+# them (run record Global-route overflow). Zero was not reached, so exactly
+# these 2 are let through and any growth stops the flow before detailed
+# routing.
+ROUTE_OVERFLOW_LIMIT ?= 2
 PRE_GLOBAL_ROUTE_TCL ?=
 PRE_DETAIL_ROUTE_TCL ?=
 ROUTE_ANYWAY ?=

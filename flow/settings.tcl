@@ -83,8 +83,10 @@ set core_aspect 1.25
 set core_margin_sites 40
 set core_margin_rows 10
 set macro_halo 2.0
-set west_strip 28.0
-set column_channel 20.0
+set west_strip 19.0
+set column_channel 23.0
+set pin_lane 3.0
+set turned_banks {K0}
 set half_channel 10.0
 set south_band 4.0
 set north_band_min 20.0
