@@ -8,7 +8,8 @@ CHECK_TIMEOUT ?= 3600
 # Inputs from the layout
 PLACED_DEF ?= $(SYNTH_OUT)/4_place_detail.def
 FINAL_NETLIST ?= $(SYNTH_OUT)/final.v
-SCAN_CHAINS ?= $(SYNTH_OUT)/scan_chains.txt
+# The clock tree stage stitches the chains again and writes their final order
+SCAN_CHAINS ?= $(SYNTH_OUT)/5_cts_scan_chains.txt
 FINAL_SPEF ?=
 
 # Targets of the specification

@@ -654,9 +654,12 @@ Clock tree
 
 The clock enters at the middle of the north edge. Trunks run on M5 to M7, and
 only the last level into flops, clock gates and macros uses lower layers. The
-macro clock pins hang on the register tree rather than on a tree of their own,
-so that each bank shares its leaf with its address and write registers. Skew
-is held within 80 ps.
+macro clock pins hang on the register tree rather than on a tree of their own.
+Each macro has its own clock buffer, fed from one level above the leaf of its
+address and write registers, so that it is clocked about 25 ps ahead of them
+at SS. The macro inputs need 50 ps of hold and have over 440 ps of setup to
+spare, so the earlier clock saves most of their hold buffers. Skew is held
+within 80 ps.
 
 Manufacturability rules
 -----------------------

@@ -8,7 +8,6 @@ source flow/scan.tcl
 # the scan chains as well.
 set stage [setting_from_env CHECK_STAGE placed]
 set def_file [setting_from_env CHECK_DEF $results_dir/4_place_detail.def]
-set chain_file [setting_from_env CHECK_CHAINS $results_dir/scan_chains.txt]
 
 set failures 0
 proc result {name ok detail} {
@@ -446,6 +445,17 @@ proc scan_loads {net} {
   }
   return $found
 }
+
+# The clock tree stage stitches the chains again, so a DEF with a clock tree
+# is held to that stage's chain file and an earlier one to the scan stage's
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+set chain_file [setting_from_env CHECK_CHAINS \
+  [expr {$clock_nets > 0 ? "$results_dir/5_cts_scan_chains.txt" : "$results_dir/scan_chains.txt"}]]
 
 set listed [dict create]
 set listed_header [dict create]

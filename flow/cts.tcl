@@ -3,9 +3,10 @@
 # Ports that meet logic or registers directly get a buffer first. The
 # macros' clock pins are taken off the clock nets before the tree is built,
 # so that the tree builder does not give them a branch of their own that
-# arrives early. Afterwards each macro is clocked beside the leaf of the
-# registers that feed it.
+# arrives early. Afterwards each macro is clocked from just above the leaf of
+# the registers that feed it.
 
+source flow/scan.tcl
 set block [ord::get_db_block]
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -138,9 +139,28 @@ proc beside_pin {inst iterm} {
 
 # A macro clock pin loads the clock like some fifty register clock pins, so
 # on the leaf itself it would make the leaf and its registers late. Each
-# macro gets a buffer of its own instead, the tree's strongest, driven from
-# the leaf buffer's input and placed beside the macro, so that it is clocked
-# at the same level of the tree as its registers.
+# macro gets a buffer of its own instead, the tree's strongest, placed beside
+# the macro.
+#
+# The fakeram inputs need 50 ps of hold. With the macro clocked at the level
+# of its registers most input pins took two or more hold buffers, while setup
+# into the macros has over 440 ps to spare. So each macro buffer hangs one
+# level above the leaf buffer's input, behind a feed buffer at the driver of
+# that net, which clocks the macros about 25 ps earlier at SS. Without the
+# feed buffer the long wires to the macros load the upper net and delay the
+# leaves below it, and the clock skew reached 79.9 ps against the 80 ps target.
+proc clock_source_net {leaf} {
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[input_iterm $leaf_buffer] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $parent
+  }
+  return [[input_iterm [$driver getInst]] getNet]
+}
+
+set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set feeds [dict create]
 set index 0
 foreach entry $macro_clocks {
   lassign $entry inst clock_iterms feeders registers
@@ -149,24 +169,41 @@ foreach entry $macro_clocks {
     error "cts: no leaf found for [$inst getName]"
   }
   set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set parent [[input_iterm $leaf_buffer] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clkbuf_macro_${index}]
+  set source [clock_source_net $leaf]
+  if {![dict exists $feeds [$source getName]]} {
+    set feed_index [dict size $feeds]
+    set feed [odb::dbInst_create $block $macro_buffer clkbuf_macro_feed_${feed_index}]
+    set feed_net [odb::dbNet_create $block clknet_macro_feed_${feed_index}]
+    $feed_net setSigType CLOCK
+    [input_iterm $feed] connect $source
+    [$feed getFirstOutput] connect $feed_net
+    $feed setLocation {*}[[[$source getFirstOutput] getInst] getLocation]
+    $feed setPlacementStatus PLACED
+    dict set feeds [$source getName] $feed_net
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_${index}]
   set net [odb::dbNet_create $block clknet_macro_${index}]
   $net setSigType CLOCK
-  [input_iterm $buffer] connect $parent
+  [input_iterm $buffer] connect [dict get $feeds [$source getName]]
   [$buffer getFirstOutput] connect $net
   foreach iterm $clock_iterms {
     $iterm connect $net
   }
   $buffer setLocation {*}[beside_pin $inst [lindex $clock_iterms 0]]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] clocked by [$buffer getName], a [[$buffer getMaster] getName] on [$parent getName] beside [$leaf_buffer getName]"
+  puts "cts: [$inst getName] clocked by [$buffer getName], a [$macro_buffer getName] fed from [$source getName], above [$leaf_buffer getName]"
   incr index
 }
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# The scan stage chained flops by location alone, so neighbours in a chain
+# were often clocked by different leaves and most links needed hold buffers.
+# With the leaves known, the chains are stitched again leaf by leaf.
+restitch_scan_chains $results_dir/scan_chains.txt $results_dir/5_cts_scan_chains.txt
 estimate_parasitics -placement
 report_figures "clock tree"
 

@@ -51,7 +51,7 @@ deliverables = [
     ("routed database", "layout/kvb.def", layout("final.def")),
     ("GDS", "layout/kvb.gds", layout("final.gds")),
     ("netlist", "layout/kvb.v", layout("final.v")),
-    ("scan chains", "layout/scan_chains.txt", layout("scan_chains.txt")),
+    ("scan chains", "layout/scan_chains.txt", layout("5_cts_scan_chains.txt")),
     ("pin order", "kvb_pins.csv", args.pin_order),
     ("abstract", "views/kvb.lef", view("kvb.lef")),
 ]
@@ -198,7 +198,7 @@ def signoff_figures():
 
 
 def chain_figures():
-    path = layout("scan_chains.txt")
+    path = layout("5_cts_scan_chains.txt")
     if not os.path.isfile(path):
         return
     chains = [line.split() for line in open(path) if line.startswith("chain ")]

@@ -14,7 +14,11 @@ CTS_ARGS ?=
 GLOBAL_ROUTE_ARGS ?=
 ROUTING_LAYER_ADJUSTMENT ?=
 DETAILED_ROUTE_ARGS ?=
-HOLD_SLACK_MARGIN ?=
+# Hold margin in ns. On the same endpoints the flow's final hold slack at FF
+# was up to 9.37 ps above sign-off's, on an input port's path, and up to
+# 4.65 ps on paths between registers (run record "Hold buffers at their
+# cause", section Hold margin).
+HOLD_SLACK_MARGIN ?= 0.0094
 SETUP_SLACK_MARGIN ?=
 ROUTE_SETUP_LIMIT ?=
 # The floorplan leaves 2 congested routing cells, each one track over the
@@ -38,7 +42,7 @@ route_stage = $(call layout_run,$(PNR),flow/route.tcl,$(2),ROUTE_STEP=$(1) $(ROU
 
 FINAL_VIEWS := $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef
 
-.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route
+.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers
 
 clock_tree: $(LAYOUT)/5_cts.odb
 global_route: $(LAYOUT)/6_global_route.odb
@@ -49,7 +53,7 @@ gds: $(LAYOUT)/final.gds
 route_picture: $(LAYOUT)/final.png
 route: final gds route_picture
 
-$(LAYOUT)/5_cts.odb: $(LAYOUT)/4_place_detail.odb flow/cts.tcl $(ROUTE_COMMON)
+$(LAYOUT)/5_cts.odb: $(LAYOUT)/4_place_detail.odb flow/cts.tcl flow/scan.tcl $(ROUTE_COMMON)
 	$(call route_stage,cts,5_cts)
 
 $(LAYOUT)/6_global_route.odb: $(LAYOUT)/5_cts.odb $(ROUTE_COMMON)
@@ -77,3 +81,9 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 # Sign-off groups that need only the routed layout
 signoff-route: $(LAYOUT)/final.def
 	signoff run $(CONFIG) --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff-route
+
+# Hold buffers by the pins they pad, on a stage's database (HOLD_STAGE=5_cts and so on)
+HOLD_STAGE ?= final
+hold_buffers:
+	$(call layout_run,$(PNR),flow/hold_buffers.tcl,hold_buffers_$(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE))
+	@grep '^hold_buffers: ' $(LAYOUT_LOGS)/hold_buffers_$(HOLD_STAGE).log

@@ -58,10 +58,10 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer [lindex $clock_trunk_layers 0]
 set_dont_use $dont_use_cells
 
-# Repair margins, in ns. The hold margin at both corners leaves room for
-# the few picoseconds by which sign-off's own extraction can differ.
+# Repair margins, in ns. The hold margin at both corners covers the most by
+# which the flow's hold slack was seen above sign-off's (flow/route.mk).
 set setup_margin [setting_from_env SETUP_SLACK_MARGIN 0.0]
-set hold_margin [setting_from_env HOLD_SLACK_MARGIN 0.012]
+set hold_margin [setting_from_env HOLD_SLACK_MARGIN 0.0094]
 proc ns {value} {
   return [sta::time_sta_ui [expr {$value * 1e-9}]]
 }
@@ -135,10 +135,24 @@ proc buffer_bare_ports {} {
   puts "route: $count ports buffered"
 }
 
+# Hold repair pads with the hold cells alone. They are barred from every
+# other step, and the other buffers are barred while hold is repaired.
 proc repair_setup_and_hold {} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin hold_cells dont_use_cells
   repair_timing -setup -setup_margin [ns $setup_margin]
+
+  set other_buffers {}
+  foreach cell [get_lib_cells *] {
+    if {[get_property $cell is_buffer] && [get_name $cell] ni $hold_cells} {
+      lappend other_buffers $cell
+    }
+  }
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  set_dont_use $other_buffers
   repair_timing -hold -hold_margin [ns $hold_margin] -max_buffer_percent [setting_from_env HOLD_BUFFER_PERCENT 60]
+  unset_dont_use $other_buffers
+  set_dont_use $dont_use_cells
+
   buffer_bare_ports
 }
 

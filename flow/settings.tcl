@@ -76,6 +76,12 @@ proc corner_libraries {corner} {
 # Cells that repair and resizing may not choose
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
+# Cells for hold repair, which the list above bars from every other step.
+# HB4xp67 in LVT has the most delay per area of the kit's buffers and delay
+# cells at SS and at FF: 36 ps at FF for 1.4 times the area of BUFx2, which
+# gives 14 ps.
+set hold_cells {HB4xp67_ASAP7_75t_L}
+
 # Floorplan
 set target_utilization 0.46
 set core_aspect 1.25
