@@ -631,6 +631,62 @@ M5 to M8 where they cross, off the reserved M6 and M7 tracks. Each bank's M4
 power pins are joined by M5 straps over the macro, with stacks sized for the
 bank's current. Signals route no higher than M7.
 
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - gap between VDD and VSS (um)
+     - spacing the LEF asks (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - one rail per row edge
+     -
+     -
+   * - M5
+     - vertical
+     - 0.12
+     - 5.12, and 1.024 over the state and page-list macros
+     - 2.44, and 0.392
+     - 0.072
+   * - M8
+     - horizontal
+     - 1.56
+     - 5.12
+     - 1.00
+     - 1.00
+   * - M9
+     - vertical
+     - 1.6
+     - 10.24
+     - 3.52
+     - 1.00
+
+Each VDD strap has a VSS strap half a pitch away, and the two run side by side
+across the whole core. For M8 and M9 wires 1.0 um wide or wider that run in
+parallel for 1.8 um or more, the technology LEF's spacing table asks 1.0 um.
+At the M8 pitch of 5.12 um the strap centres are 2.56 um apart, so the widest
+legal strap is 2.56 - 1.0 = 1.56 um. A 1.6 um strap leaves 0.96 um, which the
+router marks on every pair. The layout script reads the table from the LEF
+when it builds the grid and takes the widest strap up to 1.6 um that the table
+allows at each layer's pitch, or stops with an error if none fits. M9 keeps
+1.6 um. It could be wider at its pitch, but the kit's DRC deck limits M8 and
+M9 to 2 um, and the IR budget is met without it.
+
+The M5 to M8 stacks have one cut on each via level, and each crossing of an M5
+and an M8 strap has two of them, one reserved-track period (0.256 um) apart
+along the M5 strap. Reserved M6 tracks are 0.256 um apart, so a stack midway
+between two of them has 0.224 um between the edges of two minimum-width routes
+on those tracks. An M6 pad wider than 0.033 um needs 0.072 um on each side, so
+it may be at most 0.080 um tall. Two cuts at the 0.078 um cut pitch make a pad
+0.132 um tall, 0.046 um from each route. One cut with its minimum-area patch
+makes a pad 0.054 um tall, 0.085 um from each route. The script runs the
+router's checker on the finished grid, with the reserved tracks blocked as if
+routes lay on them, and stops on any marker.
+
 .. list-table:: IR budget at SS, 0.63 V, 100 C
    :header-rows: 1
 

@@ -11,9 +11,11 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Every M5 to M8 via stack must land between reserved tracks, so M5 straps
-# are centred midway between two reserved M7 tracks, M8 straps midway between
-# two reserved M6 tracks, and the stacks are held to two cuts a side. Strap
-# offsets count from the core edge to the strap centre.
+# are centred midway between two reserved M7 tracks and M8 straps midway
+# between two reserved M6 tracks. Strap offsets count from the core edge to
+# the strap centre. The stacks have one cut per level. Two cuts make an M6
+# pad 0.132 um tall, which the LEF treats as a wide wire, and it would stand
+# 0.046 um from a route on the reserved track where 0.072 um is needed.
 set core [$block getCoreArea]
 proc first_strap_offset {layer_name core_start strap_pitch} {
   global reserved_tracks reserved_every dbu tech
@@ -29,6 +31,50 @@ proc first_strap_offset {layer_name core_start strap_pitch} {
 set strap5_offset [first_strap_offset M7 [$core xMin] $strap5_pitch]
 set strap8_offset [first_strap_offset M6 [$core yMin] $strap8_pitch]
 set strap9_offset [expr {$strap9_pitch / 4}]
+
+# Strap widths from the technology LEF. Each VDD strap has a VSS strap half a
+# pitch away, centre to centre, along the whole core, so the spacing table is
+# read at the core's full length, which is never less than the run they share.
+proc spacing_needed {layer width run_length} {
+  set needed [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set needed [expr {max($needed, [$layer findV55Spacing $width $run_length])}]
+  }
+  return $needed
+}
+
+proc widest_strap {layer_name pitch width_limit run_length} {
+  global tech dbu
+  set layer [$tech findLayer $layer_name]
+  set half_pitch [expr {round($pitch / 2 * $dbu)}]
+  set step [expr {2 * max(1, [$tech getManufacturingGrid])}]
+  set width [expr {round($width_limit * $dbu) / $step * $step}]
+  if {[$layer hasMaxWidth]} {
+    set width [expr {min($width, [$layer getMaxWidth] / $step * $step)}]
+  }
+  for {} {$width >= [$layer getMinWidth]} {incr width -$step} {
+    set needed [spacing_needed $layer $width $run_length]
+    if {$half_pitch - $width >= $needed} {
+      puts [format "pdn: %s straps %.3f um wide at pitch %.3f um, %.3f um apart where the LEF asks %.3f um" \
+              $layer_name [expr {$width / double($dbu)}] $pitch \
+              [expr {($half_pitch - $width) / double($dbu)}] [expr {$needed / double($dbu)}]]
+      return $width
+    }
+  }
+  error [format "pdn: no %s strap from %.3f to %.3f um wide leaves VDD and VSS the spacing that the technology LEF asks at pitch %.3f um" \
+           $layer_name [expr {[$layer getMinWidth] / double($dbu)}] $width_limit $pitch]
+}
+
+set strap8_width [expr {[widest_strap M8 $strap8_pitch $strap_width_limit [$core dx]] / double($dbu)}]
+set strap9_width [expr {[widest_strap M9 $strap9_pitch $strap_width_limit [$core dy]] / double($dbu)}]
+
+# M5 straps keep their width, which is one of the layer's allowed widths, so
+# they are only checked at both pitches.
+foreach pitch [list $strap5_pitch $macro_strap5_pitch] {
+  if {[widest_strap M5 $pitch $strap5_width [$core dy]] != round($strap5_width * $dbu)} {
+    error "pdn: M5 straps of $strap5_width um at pitch $pitch um break the LEF's spacing between VDD and VSS"
+  }
+}
 
 define_pdn_grid -name core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -70,7 +116,163 @@ foreach inst [$block getInsts] {
 
 pdngen
 clear_supply_stacks
+
+# A single-cut stack gets M6 and M7 patches for minimum area, centred on its
+# vias. Where clear_supply_stacks took the vias out, the patches are left
+# floating, so they go too.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set via_places [dict create]
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        dict set via_places [$box getViaXY] 1
+      }
+    }
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {![dict exists $via_places $centre]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed patches without a via removed"
+
+# A second single-cut stack one reserved-track period along the M5 strap,
+# midway between the next two reserved M6 tracks, gives each crossing as many
+# cuts as a two-cut stack. It is built from the kit's default vias, whose M8
+# pad stays inside the strap, and takes a copy of the first stack's patches.
+proc default_via {bottom_name} {
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[$via isDefault] && [[$via getBottomLayer] getName] eq $bottom_name} {
+      return $via
+    }
+  }
+  error "pdn: the kit has no default via from $bottom_name"
+}
+
+proc via_bottom {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+proc strap_covers {straps x y via} {
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL" || ![dict exists $straps [$layer getName]]} {
+      continue
+    }
+    set covered 0
+    foreach strap [dict get $straps [$layer getName]] {
+      lassign $strap x1 y1 x2 y2
+      if {$x1 <= $x + [$shape xMin] && $y1 <= $y + [$shape yMin] && $x2 >= $x + [$shape xMax] && $y2 >= $y + [$shape yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set stack_layers {M5 M6 M7}
+set stack_vias {}
+foreach layer_name $stack_layers {
+  lappend stack_vias [default_via $layer_name]
+}
+set stack_step [expr {$reserved_every * [[$tech findLayer M6] getPitch]}]
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set straps [dict create M5 {} M8 {}]
+    set levels [dict create]
+    set patches [dict create]
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        dict lappend levels [$box getViaXY] [via_bottom $box]
+        continue
+      }
+      set layer_name [[$box getTechLayer] getName]
+      if {[dict exists $straps $layer_name]} {
+        dict lappend straps $layer_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend patches $centre $box
+      }
+    }
+    dict for {place bottoms} $levels {
+      set complete 1
+      foreach layer_name $stack_layers {
+        if {$layer_name ni $bottoms} {
+          set complete 0
+        }
+      }
+      if {!$complete} {
+        continue
+      }
+      lassign $place x y
+      foreach shift [list $stack_step [expr {-$stack_step}]] {
+        set target [expr {$y + $shift}]
+        if {[dict exists $levels [list $x $target]]} {
+          continue
+        }
+        set fits 1
+        foreach via $stack_vias {
+          if {![strap_covers $straps $x $target $via]} {
+            set fits 0
+            break
+          }
+        }
+        if {!$fits} {
+          continue
+        }
+        foreach via $stack_vias {
+          odb::dbSBox_create $swire $via $x $target STRIPE
+        }
+        if {[dict exists $patches $place]} {
+          foreach box [dict get $patches $place] {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+              [$box xMax] [expr {[$box yMax] + $shift}] DRCFILL
+          }
+        }
+        dict set levels [list $x $target] $stack_layers
+        incr added
+        break
+      }
+    }
+  }
+}
+puts "pdn: $added second stacks added"
+
 reserve_tracks
+
+# The router's checker on the grid, with the reserved tracks standing in for
+# the chip's routes on them
+set drc_report $results_dir/2_pdn_drc.rpt
+file delete $drc_report
+drt::check_drc -output_file $drc_report
+set file [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$markers > 0} {
+  error "pdn: the grid has $markers DRC markers, listed in $drc_report"
+}
 
 write_db $results_dir/2_pdn.odb
 write_def $results_dir/2_pdn.def

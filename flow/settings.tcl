@@ -115,11 +115,12 @@ set rail_width 0.018
 set strap5_width 0.12
 set strap5_pitch 5.12
 set macro_strap5_pitch 1.024
-set strap8_width 1.6
 set strap8_pitch 5.12
-set strap9_width 1.6
 set strap9_pitch 10.24
-set stack_cuts 2
+# M8 and M9 straps take the widest width up to this limit that keeps VDD and
+# VSS at the spacing the technology LEF asks at their pitch (flow/pdn.tcl)
+set strap_width_limit 1.6
+set stack_cuts 1
 set cut_pitch_v6 0.078
 set cut_pitch_v8 0.114
 # Neither M8 nor M9 has a resistance in the kit, so the extraction rules' values are given
