@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include model/model.mk
 -include checks/checks.mk
+-include flow/exceptions.mk
 
 EARLY_INPUT ?= $(SYNTH_OUT)/synth.v
 FINAL_DEF ?= $(SYNTH_OUT)/final.def
@@ -193,7 +194,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; \
 	signoff run $(CONFIG) -j 6 $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory -k checks check_pin_order || failed=1; \
+	$(MAKE) --no-print-directory -k checks check_pin_order check_exceptions || failed=1; \
 	exit $$failed
 
 # The protocol models come with model/model.mk

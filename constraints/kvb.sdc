@@ -123,38 +123,61 @@ set_output_delay {*}$apb -min 0 -add_delay [outputs scan_*]
 set_output_delay {*}$apb -max $scan_out -add_delay [outputs scan_*]
 
 # Clock crossings
+# clk and pclk are asynchronous. In func only the register handshake crosses between them.
 set crossing_bound [expr {min($clk_period, $pclk_period)}]
-# clk and pclk are asynchronous. The APB request and acknowledge pass two-flop synchronizers, and the
-# address, write data and read data they qualify are held until the far side answers. Bounding every
-# crossing path to one period of the faster clock keeps that data settled a full destination cycle
-# before the synchronized handshake enables its capture, and leaves the first stages a cycle to resolve.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
-# Same bound from pclk to clk; see above.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
-# A crossing has no hold relation between the two clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# No hold relation from pclk to clk either.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+if {$mode eq "func"} {
+    set apb_handshake [get_cells {u_apb.request$* u_apb.request_address*$* u_apb.request_write$* u_apb.request_wdata*$*}]
+    set core_handshake [get_cells {u_regs.acknowledge$* u_regs.response_*$*}]
+    if {![llength $apb_handshake] || ![llength $core_handshake]} {
+        error "the handshake registers of u_apb and u_regs are missing"
+    }
+    # The APB request passes a two-flop synchronizer into clk, and the address, direction and write data
+    # it qualifies are held until the acknowledge comes back. One period of the faster clock keeps that data
+    # settled a full destination cycle before the synchronized request enables its capture, and leaves the
+    # first stage a cycle to resolve. The bound names the clocks rather than the registers, because
+    # synthesis reads the SDC and maps the handshake logic for speed when the registers are named.
+    set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
+    # The acknowledge passes a two-flop synchronizer into pclk, and the read data and error it qualifies are
+    # held until the request falls. Same bound as the request.
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
+    # The request crossing has no hold relation, because the clocks have no fixed phase.
+    set_false_path -hold -from $apb_handshake -to [get_clocks clk]
+    # The acknowledge crossing has no hold relation either.
+    set_false_path -hold -from $core_handshake -to [get_clocks pclk]
+} else {
+    # In shift a path between the clocks is either the register handshake or the term of a scan port against
+    # the clock that its flop does not use, since every scan port carries a delay of both clocks. The same port
+    # is timed against the flop's own clock, so the other term stands for no transfer. Only -through can tell
+    # a scan term from the real check of the same port, and sign-off's exceptions check counts no path for
+    # such an exception, so the pair of clocks is named here, in shift alone.
+    set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
+    # The same bound from clk to pclk, for the acknowledge and the clk terms at the pclk flops.
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
+    # No hold between the clocks in shift. A scan term's hold would compare the latencies of two different
+    # trees, and the handshake has none.
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    # No hold from clk to pclk in shift either.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
 
 # Resets
 # Both pins get an input delay of 0, rst_n against clk and presetn against pclk, so that no path from them is
-# left unclocked. The maximum delays below take the place of their setup checks, and the false paths remove hold.
+# left unclocked. Into their synchronizers the maximum delays below take the place of the setup checks and the
+# false paths remove hold. The handshake outputs, which are ANDed with the raw pin of their domain, keep the
+# ordinary checks, so a reset that asserts a full cycle before an edge is seen by the peer at that edge.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-# rst_n is asynchronous at the pin and enters two-flop synchronizers in clk and in pclk. The same bound as
-# the crossings lets a release reach the first stages within one cycle of the faster clock.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound
-# The pin has no hold relation to either clock.
-set_false_path -hold -from [get_ports rst_n]
-# presetn enters its own synchronizer in pclk, bounded as rst_n.
-set_max_delay -ignore_clock_latency -from [get_ports presetn] $crossing_bound
-# No hold relation for presetn.
-set_false_path -hold -from [get_ports presetn]
-
-# Handshake outputs gated by the raw resets
-# Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the
-# logic behind it is in reset. The bound is one clock period and includes the port's output budget, so a reset
-# that asserts a full cycle before an edge is seen by the peer at that edge.
-set_max_delay -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}] $clk_period
-# As above for the APB slave in pclk.
-set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period
+set rst_n_sync [get_cells {u_reset_sync.first_stage$* u_apb.u_rst_n_sync.first_stage$*}]
+set presetn_sync [get_cells {u_apb.u_presetn_sync.first_stage$*}]
+if {[llength $rst_n_sync] != 2 || [llength $presetn_sync] != 1} {
+    error "the first stages of the reset synchronizers are missing"
+}
+# rst_n is asynchronous at the pin and enters two-flop synchronizers in clk and in pclk. The crossing bound
+# lets a release reach both first stages within one cycle of the faster clock.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $rst_n_sync $crossing_bound
+# The rst_n pin has no hold relation to the clock of either synchronizer.
+set_false_path -hold -from [get_ports rst_n] -to $rst_n_sync
+# presetn enters its own synchronizer in pclk, with the same bound as rst_n.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync $crossing_bound
+# The presetn pin has no hold relation to pclk.
+set_false_path -hold -from [get_ports presetn] -to $presetn_sync
