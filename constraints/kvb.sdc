@@ -125,21 +125,22 @@ set_output_delay {*}$apb -max $scan_out -add_delay [outputs scan_*]
 # Clock crossings
 # clk and pclk are asynchronous. In func only the register handshake crosses between them.
 set crossing_bound [expr {min($clk_period, $pclk_period)}]
+# The APB request passes a two-flop synchronizer into clk, and the address, direction and write data it
+# qualifies are held until the acknowledge comes back. One period of the faster clock keeps that data settled a
+# full destination cycle before the synchronized request enables its capture, and leaves the first stage a cycle
+# to resolve. The bound names the clocks rather than the registers, because synthesis reads the SDC and maps
+# the handshake logic differently when the registers are named. In shift it also covers the pclk terms of the
+# scan ports at clk flops, which stand for no transfer (see below).
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
+# The acknowledge passes a two-flop synchronizer into pclk, and the read data and error it qualifies are held
+# until the request falls. Same bound as the request, and in shift the clk terms of the scan ports at pclk flops.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
 if {$mode eq "func"} {
     set apb_handshake [get_cells {u_apb.request$* u_apb.request_address*$* u_apb.request_write$* u_apb.request_wdata*$*}]
     set core_handshake [get_cells {u_regs.acknowledge$* u_regs.response_*$*}]
     if {![llength $apb_handshake] || ![llength $core_handshake]} {
         error "the handshake registers of u_apb and u_regs are missing"
     }
-    # The APB request passes a two-flop synchronizer into clk, and the address, direction and write data
-    # it qualifies are held until the acknowledge comes back. One period of the faster clock keeps that data
-    # settled a full destination cycle before the synchronized request enables its capture, and leaves the
-    # first stage a cycle to resolve. The bound names the clocks rather than the registers, because
-    # synthesis reads the SDC and maps the handshake logic for speed when the registers are named.
-    set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
-    # The acknowledge passes a two-flop synchronizer into pclk, and the read data and error it qualifies are
-    # held until the request falls. Same bound as the request.
-    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
     # The request crossing has no hold relation, because the clocks have no fixed phase.
     set_false_path -hold -from $apb_handshake -to [get_clocks clk]
     # The acknowledge crossing has no hold relation either.
@@ -147,14 +148,9 @@ if {$mode eq "func"} {
 } else {
     # In shift a path between the clocks is either the register handshake or the term of a scan port against
     # the clock that its flop does not use, since every scan port carries a delay of both clocks. The same port
-    # is timed against the flop's own clock, so the other term stands for no transfer. Only -through can tell
-    # a scan term from the real check of the same port, and sign-off's exceptions check counts no path for
-    # such an exception, so the pair of clocks is named here, in shift alone.
-    set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
-    # The same bound from clk to pclk, for the acknowledge and the clk terms at the pclk flops.
-    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
-    # No hold between the clocks in shift. A scan term's hold would compare the latencies of two different
-    # trees, and the handshake has none.
+    # is timed against the flop's own clock, so the other term stands for no transfer, and its hold would compare
+    # the latencies of two different trees. Only -through can tell a scan term from the real check of the same
+    # port, and sign-off's exceptions check counts no path for such an exception, so the pair of clocks is named.
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
     # No hold from clk to pclk in shift either.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

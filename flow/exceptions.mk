@@ -51,7 +51,7 @@ check_exceptions_mutants: $(EXCEPTIONS_TABLE)
 	  $(EXCEPTIONS_DOC) > $(EXCEPTIONS_CASES)/changed_count.rst
 	awk '!done && /^ *set_false_path -hold/ { sub(/^ */, ""); print "set unrelated 0"; print; done = 1; next } { print }' \
 	  $(EXCEPTIONS_SDC) > $(EXCEPTIONS_CASES)/no_reason.sdc
-	awk '!done && /^ *set_max_delay .*-from \$$apb_handshake/ { sub(/-from/, "-rise_from"); done = 1 } { print }' \
+	awk '!done && /^ *set_max_delay .*-from \[get_clocks pclk\]/ { sub(/-from/, "-rise_from"); done = 1 } { print }' \
 	  $(EXCEPTIONS_SDC) > $(EXCEPTIONS_CASES)/rise_from.sdc
 	@for case in changed_count.rst:$(EXCEPTIONS_DOC) no_reason.sdc:$(EXCEPTIONS_SDC) rise_from.sdc:$(EXCEPTIONS_SDC); do \
 	  ! cmp -s $(EXCEPTIONS_CASES)/$${case%%:*} $${case#*:} || { echo "exceptions: the edit of $${case%%:*} no longer applies"; exit 1; }; \
