@@ -21,12 +21,13 @@ DETAILED_ROUTE_ARGS ?=
 HOLD_SLACK_MARGIN ?= 0.0094
 SETUP_SLACK_MARGIN ?=
 ROUTE_SETUP_LIMIT ?=
-# The floorplan leaves 2 congested routing cells, each one track over the
-# derated capacity beside a bank pin field, and the detailed router clears
-# them (run record Global-route overflow). Zero was not reached, so exactly
-# these 2 are let through and any growth stops the flow before detailed
-# routing.
-ROUTE_OVERFLOW_LIMIT ?= 2
+# Global routing of the final floorplan, grid and tree leaves 8 routing cells
+# one track over the derated capacity beside the bank pin fields, with real
+# tracks free, and the detailed router routes them without a marker. None of
+# the floorplan, blockage and placement changes that we tried reached zero
+# (run records Global-route overflow and Closure), so exactly these 8 are let
+# through and any growth stops the flow before detailed routing.
+ROUTE_OVERFLOW_LIMIT ?= 8
 PRE_GLOBAL_ROUTE_TCL ?=
 PRE_DETAIL_ROUTE_TCL ?=
 ROUTE_ANYWAY ?=

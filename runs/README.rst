@@ -98,3 +98,73 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 10 congested cells at global route, cleared in detailed route
      - 0 judged (110 of 546 windows); router 97 markers on M8 supply spacing
      - 26,856
+   * - `closure-base <closure.rst>`_, layout of commit 490ab7f built again
+     - 2026-12-20
+     - 490ab7f
+     - GDS; sign-off slack, electrical, clocks, routing, exceptions, power and ir pass
+     - +19.5
+     - 0
+     - +9.8
+     - 10 congested cells at global route
+     - router 97 markers on M8 supply spacing
+     - 26,856
+   * - `hold-near <hold-buffers.rst>`_, chains by clock leaf, hold cells and margin
+     - 2026-12-20
+     - c764ec9 (floorplan of 490ab7f)
+     - GDS; sign-off slack, clocks, electrical, power and routing pass
+     - +15.5
+     - 0
+     - +12.4
+     - 17 congested cells at global route
+     - router 97 markers on M8 supply spacing
+     -
+   * - `floorplan-balance <floorplan-balance.rst>`_, narrower west strip, turned K banks, lanes
+     - 2026-12-20
+     - 5ee05a1
+     - GDS; sign-off slack, electrical, clocks and routing pass
+     - +17.9
+     - 0
+     - +11.4
+     - 2 congested cells at global route
+     - router 97 markers on M8 supply spacing
+     -
+   * - `power-grid-d <power-grid.rst>`_, strap widths from the LEF, single-cut stacks
+     - 2026-12-20
+     - 7168fea (floorplan of 490ab7f)
+     - GDS, detailed route forced past the setup gate; sign-off ir, grid, routing, slack and electrical pass
+     - +12.3
+     - 0
+     - +7.7
+     - 21 congested cells at global route
+     - 0
+     -
+   * - so-exc2, narrowed exceptions on the layout of 490ab7f (specification, section Timing exceptions)
+     - 2026-12-20
+     - d3290ce constraints, layout of 490ab7f
+     - sign-off slack and exceptions pass
+     - +24.2
+     - 0
+     - +9.8
+     -
+     -
+     -
+   * - `closure-1 <closure.rst>`_, floorplan and hold together
+     - 2026-12-20
+     - c764ec9
+     - GDS (flow figures only), routed past 7 congested cells
+     - +12.8 (flow)
+     - 0
+     - +11.5 (flow)
+     - 7 congested cells at global route
+     - router 97 markers on M8 supply spacing
+     -
+   * - `closure-2 <closure.rst>`_, floorplan, hold, grid and exceptions together
+     - 2026-12-20
+     - d3290ce
+     - GDS (flow figures only), routed past 8 congested cells
+     - +38.9 (flow)
+     - 0
+     - +11.7 (flow)
+     - 8 congested cells at global route
+     - 0
+     -
