@@ -158,9 +158,8 @@ if {$mode eq "func"} {
 
 # Resets
 # Both pins get an input delay of 0, rst_n against clk and presetn against pclk, so that no path from them is
-# left unclocked. Into their synchronizers the maximum delays below take the place of the setup checks and the
-# false paths remove hold. The handshake outputs, which are ANDed with the raw pin of their domain, keep the
-# ordinary checks, so a reset that asserts a full cycle before an edge is seen by the peer at that edge.
+# left unclocked. The maximum delays below take the place of their setup checks, and into the synchronizers the
+# false paths remove hold. Every path from an asynchronous pin keeps a bound.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
 set rst_n_sync [get_cells {u_reset_sync.first_stage$* u_apb.u_rst_n_sync.first_stage$*}]
@@ -177,3 +176,11 @@ set_false_path -hold -from [get_ports rst_n] -to $rst_n_sync
 set_max_delay -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync $crossing_bound
 # The presetn pin has no hold relation to pclk.
 set_false_path -hold -from [get_ports presetn] -to $presetn_sync
+
+# Handshake outputs gated by the raw resets
+# Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the
+# logic behind it is in reset. The bound is one clock period and includes the port's output budget, so a reset
+# that asserts a full cycle before an edge is seen by the peer at that edge.
+set_max_delay -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}] $clk_period
+# As above for the APB slave in pclk.
+set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period

@@ -179,9 +179,10 @@ and the block keeps to the rest. The outside driver is a
 The scan ports are timed against both clocks because the layout picks which
 chain holds the ``pclk`` flops. In ``func`` they are held constant by
 ``scan_en`` = 0. ``rst_n`` and ``presetn`` have an input delay of 0 against
-their own clock. Their paths into the reset synchronizers are bounded to
-one ``clk`` period (0.937 ns) in place of a setup check, and their paths to
-the handshake outputs are timed as ordinary input-to-output paths.
+their own clock, and in place of a setup check every path from them is
+bounded: into the reset synchronizers to one ``clk`` period (0.937 ns), and
+to the handshake outputs to one period of their clock, output budget
+included.
 
 Every minimum delay is 0, and hold is met at SS and FF with 8 ps of
 uncertainty. Every output comes straight from a register placed at its edge
@@ -223,8 +224,8 @@ value engines with ``rst_n``, since it is the ARESETn of the AXI interface.
      - The core, its registers and all AXI and stream traffic.
 
 The handshake outputs follow the reset pin through logic, not through a
-register. That path is timed in the block with the reset pin's input delay
-of 0 and the output's budget, so that a reset
+register. That path is bounded in the block to one ``clk`` period including
+the output budget (one ``pclk`` period for ``apb_ready``), so that a reset
 asserted a full cycle before an edge is seen by the peer at that edge. The
 complete list of outcomes, including APB accesses cut by a short core reset,
 is in the interface document (Rundu-KVB interface, section Clocks and
@@ -387,8 +388,9 @@ times its slow, typical and fast corners with that one extraction too.
 The models carry the block's OCV derate on their setup and hold checks but
 not on their clock-to-output and clock-tree arcs, so the chip level must put
 ``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on each ``kvb``
-instance. No path exception of the block ends at a port, so the models
-time every port path as the block does.
+instance. Path exceptions that end at a port (the reset bounds on the
+handshake outputs) are not in the models, which are therefore tighter there
+than the block.
 
 The macros have typical timing views only. Inside the block their delays and
 checks carry a 10% derate, and every path through a macro is an estimate at

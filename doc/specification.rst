@@ -440,8 +440,8 @@ domain before use, and ``rst_n`` also passes one into ``pclk``. The block's
 state follows the synchronized reset, two or three edges after the pin. The
 handshake outputs of each domain are also ANDed with that domain's raw reset
 pin, so that no port offers or accepts a transfer from the cycle in which its
-reset asserts. That path from the pin is timed as an ordinary input-to-output
-path, with the reset pin's input delay of 0 and the output's budget.
+reset asserts. That path from the pin is bounded by a maximum delay in the
+constraints.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -607,15 +607,25 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - 1
      - 1
      - The presetn pin has no hold relation to pclk.
+   * - ``set_max_delay -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}] $clk_period``
+     - setup
+     - 7
+     - 7
+     - Handshake outputs gated by the raw resets Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the logic behind it is in reset. The bound is one clock period and includes the port's output budget, so a reset that asserts a full cycle before an edge is seen by the peer at that edge.
+   * - ``set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period``
+     - setup
+     - 1
+     - 1
+     - As above for the APB slave in pclk.
    * - path exceptions, summed
      -
-     - 213
-     - 44,334
+     - 221
+     - 44,342
      - Each endpoint once for every exception other than a case analysis that covers it.
    * - any exception
      -
-     - 22,150
-     - 22,150
+     - 22,158
+     - 22,158
      - Endpoints covered by one exception or more, case analysis included.
    * - timed endpoints
      -
@@ -717,13 +727,13 @@ Narrowing
 
 The earlier constraints excepted every path between the clocks in both modes
 and every path from the reset pins. In ``func`` we now name the handshake
-registers in the hold false paths, the reset bounds end at the synchronizer
-stages in both modes, and the handshake outputs are left to the ordinary
-checks. The counts before come from the same count on the constraints of
+registers in the hold false paths and the reset bounds end at the
+synchronizer stages in both modes. The counts before come from the same count on the constraints of
 commit 490ab7f. The column after is that of the first narrowing, with the
 handshake registers named in the ``func`` bounds as well, on the layout of
-commit 490ab7f. With the bounds back on the pairs of clocks, for the netlist's
-sake, the table above counts 213 and 44,334.
+commit 490ab7f. With the crossing bounds back on the pairs of clocks, for the
+netlist's sake, and the bounds into the handshake outputs put back, the table
+above counts 221 and 44,342.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +749,7 @@ sake, the table above counts 213 and 44,334.
      - 3, 3
    * - maximum delay into the handshake outputs
      - 8, 8
-     - none
+     - none (put back since, see below)
    * - path exceptions, summed
      - 238, 44,358 (``excepted_endpoints`` 44,596)
      - 212, 44,334 (``excepted_endpoints`` 44,546)
@@ -764,20 +774,16 @@ only a change of the port budgets could remove them.
 
 The handshake outputs (``axi_arvalid``, ``axi_rready``, ``desc_ready``,
 ``score_ready``, ``k_valid``, ``v_valid``, ``rescale_valid`` and
-``apb_ready``) had a maximum delay of one period from their reset pin, and no
-hold check. That delay left out ``-ignore_clock_latency``, so it counted the
-clock tree's insertion delay (0.286 ns at SS) into the arrival but not into
-the required time, although a port budget counts from the mean clock arrival.
-It was 0.286 ns stricter than the ordinary check and held the worst setup path
-of the block, ``rst_n`` to ``axi_rready`` at +19.5 ps in run signoff-3. Once
-the reset bounds end at the synchronizers these paths need no exception, and
-the ordinary setup and hold checks apply. Under them the reset pins reach the
-handshake outputs with at least +305 ps of setup slack and +38.6 ps of hold
-slack (``presetn`` to ``apb_ready`` at FF), and the worst setup path of the
-block is now in the softmax pipeline, at +24.2 ps at SS. Both figures come
-from ``signoff run signoff/kvb.toml --only slack,exceptions`` on the layout of
-commit 490ab7f with these constraints, where slack passed in both modes at
-every corner.
+``apb_ready``) keep their maximum delay of one period from the reset pin. We
+tried leaving them to the ordinary checks once the reset bounds ended at the
+synchronizers, since that bound leaves out ``-ignore_clock_latency`` and is
+0.286 ns stricter than a port budget at SS. Slack passed that way, but
+sign-off's sdc check failed in the early run of ``make ci``: an asynchronous
+input must keep a bound on every path, and with none left on the outputs it
+judged the reset pins' input delay of 0 against the port budgets (``no
+[[timing.port]] gives input_ns`` in ``func``, under 4 ns in ``shift``). So the
+two bounds stay, and they hold the block's worst setup path, ``rst_n`` to
+``axi_rready``.
 
 Floorplan
 ---------

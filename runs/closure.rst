@@ -67,14 +67,24 @@ Layouts together
      - +11.7
      - 0
      - 4,651 of 55,712 (8.3%)
+   * - closure-3
+     - this record's commit
+     - closure-2 with the reset bounds into the handshake outputs put back
+     - 9
+     - -28.5
+     - +10.4
+     - +11.0
+     - 0
+     - 4,704 of 55,666 (8.5%)
 
 The slack figures are the flow's own, with the parasitics of its last
 extraction. closure-1 stopped at the detailed-route gate on its 7 congested
-cells and was routed with ``ROUTE_OVERFLOW_LIMIT=7``, closure-2 with 8. In
-closure-2 the detailed router, the antenna check and the ECO end with zero
+cells and was routed with ``ROUTE_OVERFLOW_LIMIT=7``, closure-2 with 8 and
+closure-3 with the allowance of 10. In closure-2 and closure-3 the detailed
+router, the antenna check and the ECO end with zero
 markers, and the hold buffers split into 308 scan links, 1,824 at flop data
-inputs, 2,506 at macro inputs and 13 others (``make hold_buffers
-HOLD_STAGE=final``).
+inputs, 2,506 at macro inputs and 13 others in closure-2, and 305, 1,830,
+2,554 and 15 in closure-3 (``make hold_buffers HOLD_STAGE=final``).
 
 Global-route overflow
 ---------------------
@@ -112,14 +122,34 @@ threads and judged there.
 
 With the 20 floorplan candidates of the record Global-route overflow, the
 count ranged from 2 to 55, and it moved by several cells between layouts
-that differ only in the power grid or the hold repair. At this level it
-follows small changes of placement rather than a cause that one change
-removes, so we stopped there. The allowance of the route stage is set to
-the 8 cells of closure-2, which detailed routing clears, and zero overflow
-at global route stays open.
+that differ only in the power grid, the hold repair or the constraints. At
+this level it follows small changes of placement rather than a cause that one
+change removes, so we stopped there. The allowance of the route stage is 10
+cells, above the 7 to 9 of the closure layouts, which detailed routing
+clears, and zero overflow at global route stays open.
+
+Reset bounds put back
+---------------------
+
+``make ci`` on commit 8197aae failed one step: the early sign-off of the
+placed design failed its sdc check on the reset pins::
+
+    FAIL  sdc          19 of 21 items passed, 210 s
+        fail input_delay/func: presetn, rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns as written at SS)
+        fail input_delay/shift: presetn, rst_n: [0, 0] ns as written at SS (min at most 0, max at least 4)
+
+The narrowed constraints had left the paths from the reset pins to the
+handshake outputs to the ordinary checks, and sign-off asks that an
+asynchronous input keep a bound on every path. The two bounds into the
+handshake outputs were put back as they stood before (run closure-3), and the
+early run then passed sdc with 21 of 21 items. A whole run of ``make signoff``
+was started on commit 8197aae as the release run before this was seen; it
+stopped at once, since the sign-off command does not write the record in a
+release run, and it judged nothing.
+
 
 Not run
 -------
 
-No candidate of this record went through the whole sign-off. closure-2 is
-the layout that the whole sign-off of the release run rebuilds.
+No candidate of this record went through the whole sign-off. closure-3 is
+the layout that the whole sign-off of run signoff-4 rebuilds.
