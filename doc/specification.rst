@@ -1008,7 +1008,10 @@ routes lay on them, and stops on any marker.
    * - all macros
      - 34.5 mW, 54.8 mA
 
-The block is one level, so the whole 2% is its own.
+The 2% is the block's own drop, from its M9 pins with an ideal supply held at
+them. The chip's grid, from the bumps down to those pins, drops on top of it,
+and the chip budgets that share itself (Rundu-KVB integration notes, section
+Power).
 
 Clock tree
 ----------

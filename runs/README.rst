@@ -168,3 +168,56 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 8 congested cells at global route
      - 0
      -
+   * - `ci at 8197aae <closure.rst>`_, ``.ci/run`` in a fresh clone
+     - 2026-12-20
+     - 8197aae
+     - FAIL in the early sign-off of the placed design: sdc, 19 of 21 items
+       (reset pins without a bound to the handshake outputs); 7 other steps pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release attempt at 8197aae (record Closure)
+     - 2026-12-20
+     - 8197aae
+     - ``make signoff SIGNOFF_FLAGS="--release --record"`` in a clean clone:
+       SIGNOFF ERROR at once (a release run does not write the record);
+       nothing judged
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `closure-3 <closure.rst>`_, the reset bounds into the handshake outputs put back
+     - 2026-12-20
+     - 8b7d375
+     - GDS (flow figures only); early sign-off of the placed design passes sdc
+     - +10.4 (flow)
+     - 0
+     - +11.0 (flow)
+     - 9 congested cells at global route
+     - 0
+     -
+   * - ci at 8b7d375, ``.ci/run`` in a fresh clone
+     - 2026-12-20
+     - 8b7d375
+     - 8 passed, 0 failed in 9 min 59 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff-4 <signoff-4.rst>`_, whole sign-off with the record
+     - 2026-12-20
+     - 8b7d375
+     - GDS, SIGNOFF PASS; own checks, pin order and exception table pass
+     - +10.3
+     - 0
+     - +10.2
+     - 9 congested cells at global route, routed without a marker
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,442 (sign-off cell area)
