@@ -10,9 +10,10 @@ ports and registers is in the interface document (Rundu-KVB interface), and
 the reasons behind the sizes are in the specification (Rundu-KVB
 specification).
 
-Each measured figure names the run whose layout it was taken from, which is
-the layout that is handed off. ``make handoff`` prints every such figure from
-that run's reports (see Deliverables below).
+Each measured figure names the run whose layout it was taken from. The
+figures here are those of run signoff-4. ``make handoff`` prints every such
+figure from the reports of the run that it is given, so that they can be
+compared with these notes (see Deliverables below).
 
 Outline
 -------
@@ -98,31 +99,31 @@ built from the pin.
      - arrival for the port budgets (ps)
    * - ``clk``
      - SS
-     - @FIGURE:clk_latency_ss_ps@
-     - @FIGURE:clk_range_ss_ps@
-     - @FIGURE:clk_skew_ss_ps@
-     - @FIGURE:clk_budget_arrival_ss_ps@
+     - 254.2
+     - 226.8 to 268.2
+     - 41.4
+     - 268.5
    * - ``clk``
      - FF
-     - @FIGURE:clk_latency_ff_ps@
-     - @FIGURE:clk_range_ff_ps@
-     - @FIGURE:clk_skew_ff_ps@
-     - @FIGURE:clk_budget_arrival_ff_ps@
+     - 154.0
+     - 132.3 to 163.3
+     - 31.0
+     - 165.8
    * - ``pclk``
      - SS
-     - @FIGURE:pclk_latency_ss_ps@
-     - @FIGURE:pclk_range_ss_ps@
-     - @FIGURE:pclk_skew_ss_ps@
-     - @FIGURE:pclk_budget_arrival_ss_ps@
+     - 45.2
+     - 44.7 to 45.6
+     - 0.9
+     - 64.0
    * - ``pclk``
      - FF
-     - @FIGURE:pclk_latency_ff_ps@
-     - @FIGURE:pclk_range_ff_ps@
-     - @FIGURE:pclk_skew_ff_ps@
-     - @FIGURE:pclk_budget_arrival_ff_ps@
+     - 28.0
+     - 27.3 to 28.6
+     - 1.3
+     - 37.7
 
 The first three columns are the project's clock-skew check on the layout of
-run @FIGURE:run@, with extracted parasitics and an ideal edge at the clock
+run signoff-4, with extracted parasitics and an ideal edge at the clock
 pin. The last is the mean arrival that sign-off computed in the same run and
 counts the port budgets from. It is timed with the constraints' outside
 driver at the clock pin and their OCV derate, so it lies above the first
@@ -253,7 +254,7 @@ full height, so the chip can drop its connections anywhere along it.
      - pins
    * - M8
      - horizontal
-     - 1.6
+     - 1.56
      - 5.12
      - y = 5.264
      - y = 7.824
@@ -272,7 +273,7 @@ The specification limits the static IR drop to 2% of 0.63 V (12.6 mV) on each
 rail at SS and 100 C. The block's drop was computed by sign-off with an ideal
 supply held at every M9 pin, with each bank at 4 mW, the state macro at
 1.5 mW, the page list at 1 mW and the cells at the workload's activity
-(@FIGURE:power_mw@ mW in all).
+(96.9 mW in all).
 
 .. list-table:: Static IR drop at SS, ideal supply at the M9 pins
    :header-rows: 1
@@ -281,13 +282,13 @@ supply held at every M9 pin, with each bank at 4 mW, the state macro at
      - drop (%)
      - drop (mV)
    * - ``VDD``
-     - @FIGURE:ir_drop_vdd_pct@
-     - @FIGURE:ir_drop_vdd_mv@
+     - 1.12
+     - 7.06
    * - ``VSS``
-     - @FIGURE:ir_drop_vss_pct@
-     - @FIGURE:ir_drop_vss_mv@
+     - 1.16
+     - 7.31
 
-These are from run @FIGURE:run@. The chip grid's own drop, from its bumps down
+These are from run signoff-4. The chip grid's own drop, from its bumps down
 to our M9 pins, adds to the figures above, so the chip must budget for both.
 For example, if the chip allows 3% from its bumps to the cells, a block drop
 of 1.2% leaves 1.8% for the chip grid down to our M9 pins. Current density is
@@ -334,18 +335,18 @@ its scan input and every clock gate passes the clock. Both clocks shift at
 10 ns. No chain mixes clocks, and the five first stages of the reset and
 handshake synchronizers are on no chain.
 
-.. list-table:: Chains of run @FIGURE:run@
+.. list-table:: Chains of run signoff-4
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each
-   * - all but chain @FIGURE:pclk_chain@
+   * - all but chain 7
      - ``clk``
-     - @FIGURE:clk_chain_lengths@
-   * - @FIGURE:pclk_chain@
+     - 1,453
+   * - 7
      - ``pclk``
-     - @FIGURE:pclk_chain_length@
+     - 74
 
 ASAP7's scan flop drives only an inverted output, so a chain may invert the
 data it shifts. The chain file, written by the clock-tree stage, lists each
