@@ -11,7 +11,9 @@ the reasons behind the sizes are in the specification (Rundu-KVB
 specification).
 
 Each measured figure names the run whose layout it was taken from. The
-figures here are those of run signoff-4. ``make handoff`` prints every such
+figures here are those of run signoff-4 and of release 1.0 (run release-1.0),
+which rebuilt the same layout and measured the same figures. ``make handoff``
+prints every such
 figure from the reports of the run that it is given, so that they can be
 compared with these notes (see Deliverables below).
 

@@ -221,3 +221,14 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 9 congested cells at global route, routed without a marker
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,442 (sign-off cell area)
+   * - `release-1.0 <release-1.0.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``
+     - 2026-12-20
+     - 5efa821
+     - GDS, SIGNOFF PASS under the release bars, record compared (17 of 17);
+       own checks, views and hand-off pass
+     - +10.3
+     - 0
+     - +10.2
+     - 9 congested cells at global route, routed without a marker
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,442 (sign-off cell area)
