@@ -191,6 +191,35 @@ foreach x [list $west_column_x $east_column_x] {
   puts [format "floorplan: lane %.3f to %.3f um, from %.3f to %.3f um" $lane_x [expr {$lane_x + $pin_lane}] $stack_y $stack_top]
 }
 
+# Density caps beside the read fields named in read_field_caps, from the
+# lane's outer edge. A mirrored bank has its read field at its lower edge, a
+# turned one at its upper edge.
+foreach cap $read_field_caps {
+  lassign $cap row half density width height
+  set x [expr {$half eq "low" ? $west_column_x : $east_column_x}]
+  set y [dict get $half_rows $row]
+  if {$row in $turned_banks} {
+    set y [expr {$y + $bank_height - $height}]
+  }
+  set cap_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane}]
+  create_blockage -region [list $cap_x $y [expr {$cap_x + $width}] [expr {$y + $height}]] -max_density $density
+  puts [format "floorplan: density at most %d%% from %.3f to %.3f um, from %.3f to %.3f um, beside the read field of %s %s" \
+          $density $cap_x [expr {$cap_x + $width}] $y [expr {$y + $height}] $row $half]
+}
+
+# Lanes widened beside the rows named in bus_lanes, in both columns, past
+# the outer edge of the pin lane
+foreach bus_lane $bus_lanes {
+  lassign $bus_lane row width from
+  foreach x [list $west_column_x $east_column_x] {
+    set lane_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane}]
+    set low_y [dict get $half_rows $row]
+    create_blockage -region [list $lane_x [expr {$low_y + $from}] [expr {$lane_x + $width}] [expr {$low_y + $bank_height}]]
+    puts [format "floorplan: lane widened from %.3f to %.3f um, from %.3f to %.3f um, beside %s" \
+            $lane_x [expr {$lane_x + $width}] [expr {$low_y + $from}] [expr {$low_y + $bank_height}] $row]
+  }
+}
+
 # Taps, with rows cut a halo away from the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

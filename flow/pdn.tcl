@@ -146,10 +146,13 @@ foreach net [$block getNets] {
 }
 puts "pdn: $removed patches without a via removed"
 
-# A second single-cut stack one reserved-track period along the M5 strap,
-# midway between the next two reserved M6 tracks, gives each crossing as many
-# cuts as a two-cut stack. It is built from the kit's default vias, whose M8
-# pad stays inside the strap, and takes a copy of the first stack's patches.
+# A second single-cut stack along the M5 strap, midway between two further
+# reserved M6 tracks, gives each crossing as many cuts as a two-cut stack. It
+# stands two reserved-track periods (0.512 um) away where the M8 strap allows,
+# so that the two stacks of a crossing mostly fall in different global-routing
+# cells (0.57 um), and one period away elsewhere. It is built from the kit's
+# default vias, whose M8 pad stays inside the strap, and takes a copy of the
+# first stack's patches.
 proc default_via {bottom_name} {
   foreach via [[ord::get_db_tech] getVias] {
     if {[$via isDefault] && [[$via getBottomLayer] getName] eq $bottom_name} {
@@ -227,7 +230,7 @@ foreach net [$block getNets] {
         continue
       }
       lassign $place x y
-      foreach shift [list $stack_step [expr {-$stack_step}]] {
+      foreach shift [list [expr {2 * $stack_step}] [expr {-2 * $stack_step}] $stack_step [expr {-$stack_step}]] {
         set target [expr {$y + $shift}]
         if {[dict exists $levels [list $x $target]]} {
           continue
@@ -259,6 +262,42 @@ foreach net [$block getNets] {
   }
 }
 puts "pdn: $added second stacks added"
+
+# The grid tool's minimum-area patch on M6 is 0.054 um wide across M6's
+# direction. Being wider than 0.032 um it takes the wide-wire spacing of
+# 0.072 um, which shuts the two tracks beside the stack's own, so each stack
+# closed all three free M6 tracks between two reserved ones, and global
+# routing overflowed at the stacks (run record Global-route overflow). A bar
+# along the track, as tall as the vias' M6 pads (the layer's width), long
+# enough for the layer's minimum area and a whole number of 4 nm steps on
+# each side, shuts only the stack's own track.
+set m6 [$tech findLayer M6]
+set bar_height [$m6 getWidth]
+set bar_length [expr {2 * int(ceil(double([$m6 getArea]) / $bar_height / 2.0))}]
+set bar_length [expr {$bar_length + ($bar_length % 4 == 0 ? 0 : 2)}]
+set bars 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set patches {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "DRCFILL" && [[$box getTechLayer] getName] eq "M6"} {
+        lappend patches $box
+      }
+    }
+    foreach box $patches {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m6 [expr {$x - $bar_length / 2}] [expr {$y - $bar_height / 2}] \
+        [expr {$x + $bar_length / 2}] [expr {$y + $bar_height / 2}] DRCFILL
+      incr bars
+    }
+  }
+}
+puts "pdn: $bars M6 patches made bars of [expr {$bar_length / double($dbu)}] x [expr {$bar_height / double($dbu)}] um"
 
 reserve_tracks
 

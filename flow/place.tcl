@@ -70,7 +70,11 @@ proc report_stage {title} {
 }
 
 if {$step eq "global"} {
-  global_placement -timing_driven -density $place_density
+  # Routability as well as timing, judged on the routing capacity that
+  # global routing will have
+  set_global_routing_layer_adjustment [join $signal_layers -] $routing_layer_adjustment
+  global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
+    -density $place_density
   estimate_parasitics -placement
   report_stage "global placement"
 } else {

@@ -21,14 +21,15 @@ DETAILED_ROUTE_ARGS ?=
 HOLD_SLACK_MARGIN ?= 0.0094
 SETUP_SLACK_MARGIN ?=
 ROUTE_SETUP_LIMIT ?=
-# Global routing of the final floorplan, grid and tree leaves 7 to 9 routing
-# cells one track over the derated capacity beside the bank pin fields, with
-# real tracks free, and the detailed router routes them without a marker. The
-# count moves by a few cells with any change of constraints, grid or repair,
-# and none of the floorplan, blockage and placement changes that we tried
-# reached zero (run records Global-route overflow and Closure). So up to 10
-# are let through, and more stop the flow before detailed routing.
-ROUTE_OVERFLOW_LIMIT ?= 10
+# Global routing leaves 2 routing cells one track over the derated capacity,
+# with real tracks free: one in front of the east lower V bank's write pins
+# and one over the state macro's grid. The supply stacks, the west K
+# pair-select cells and the V read bus past the write pins were found and
+# removed as causes, but the count still moves by several cells with small
+# changes, and no layout that we built reached zero (run record Global-route
+# overflow). So up to 2 are let through, and more stop the flow before
+# detailed routing.
+ROUTE_OVERFLOW_LIMIT ?= 2
 PRE_GLOBAL_ROUTE_TCL ?=
 PRE_DETAIL_ROUTE_TCL ?=
 ROUTE_ANYWAY ?=

@@ -326,7 +326,7 @@ if {$step eq "cts"} {
 } elseif {$step eq "global"} {
   set congestion_report $results_dir/6_global_route_congestion.rpt
   file delete $congestion_report
-  set_global_routing_layer_adjustment [join $signal_layers -] [setting_from_env ROUTING_LAYER_ADJUSTMENT 0.25]
+  set_global_routing_layer_adjustment [join $signal_layers -] [setting_from_env ROUTING_LAYER_ADJUSTMENT $routing_layer_adjustment]
   find_clock_trunks
   source_hook PRE_GLOBAL_ROUTE_TCL
   global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose \

@@ -93,6 +93,19 @@ set west_strip 19.0
 set column_channel 23.0
 set pin_lane 3.0
 set turned_banks {K0}
+# Density caps beside a bank's read field, as {row half percent width_um
+# height_um}, just past the pin lane, from the field's end at the bank's edge
+# (the field is 12.3 um). The pair-select cells of the west K pair are pulled
+# north towards their captured registers and packed in the band of the upper
+# bank's read field, so all 512 read nets of the pair crossed into one field's
+# height (run record Global-route overflow).
+set read_field_caps {{K1 low 40 8.0 12.4}}
+# Lanes widened beside a row's banks, as {row width_um from_um}: the lower V
+# banks are mirrored, so their read bus runs north past their own write
+# field and address pins, from the end of the read field (12.4 um above the
+# bank's lower edge) to the bank's top, and takes the first microns of cells
+# there (run record Global-route overflow).
+set bus_lanes {{V1 3.0 12.4}}
 set half_channel 10.0
 set south_band 4.0
 set north_band_min 20.0
@@ -141,6 +154,11 @@ set scan_excluded_pattern {*first_stage*}
 
 # Placement
 set place_density 0.55
+# Global routing's capacity cut on every signal layer, which placement's
+# routability pass sees too, and that pass's aim: demand at 80% of the cut
+# capacity
+set routing_layer_adjustment 0.25
+set routability_target 0.8
 set setup_uncertainty 0.030
 set hold_uncertainty 0.008
 set derate 0.05
