@@ -144,19 +144,26 @@ proc beside_pin {inst iterm} {
 #
 # The fakeram inputs need 50 ps of hold. With the macro clocked at the level
 # of its registers most input pins took two or more hold buffers, while setup
-# into the macros has over 440 ps to spare. So each macro buffer hangs one
-# level above the leaf buffer's input, behind a feed buffer at the driver of
-# that net, which clocks the macros about 25 ps earlier at SS. Without the
-# feed buffer the long wires to the macros load the upper net and delay the
-# leaves below it, and the clock skew reached 79.9 ps against the 80 ps target.
+# into the macros has over 440 ps to spare. So each macro buffer is fed from
+# macro_clock_levels tree levels above the input of the leaf buffer, behind a
+# feed buffer at the driver of that net. At one level the macros were clocked
+# about 25 ps earlier at SS. Two levels took the hold buffers at the macro
+# inputs from 3,288 to 1,567 and the clock skew at SS from 29.0 to 75.8 ps,
+# against the 80 ps target, since the earliest macros are now about 70 ps
+# ahead of the latest registers (run record Global-route overflow). Without
+# the feed buffer the long wires to the macros load the upper net and delay
+# the leaves below it, and the clock skew reached 79.9 ps.
 proc clock_source_net {leaf} {
   set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set parent [[input_iterm $leaf_buffer] getNet]
-  set driver [$parent getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return $parent
+  set net [[input_iterm $leaf_buffer] getNet]
+  for {set level 0} {$level < $::macro_clock_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[input_iterm [$driver getInst]] getNet]
   }
-  return [[input_iterm [$driver getInst]] getNet]
+  return $net
 }
 
 set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]

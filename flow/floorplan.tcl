@@ -154,7 +154,7 @@ foreach bank $banks {
   set y [dict get $half_rows $stream$pair]
   # Without -exact the macro moves the few nm that put its pins on the routing
   # tracks; an exact row position left every macro pin without an access point.
-  set orientation [expr {"$stream$pair" in $turned_banks ? "R180" : "MY"}]
+  set orientation [expr {"$stream$pair" in $turned_banks || [list $stream$pair $half] in $turned_banks ? "R180" : "MY"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   puts [format "floorplan: bank %-32s %s pair %d %-4s at (%.3f, %.3f) %s" $name $stream $pair $half $x $y $orientation]
 }
@@ -171,7 +171,11 @@ set page_list_box [list $page_list_x $page_list_y \
 set state [lindex $state_macros 0]
 set state_height [expr {[[$state getMaster] getHeight] / double($dbu)}]
 set state_x [pin_edge_clear [expr {$east_column_x + $bank_width + $state_macro_gap}] [expr {[[$state getMaster] getWidth] / double($dbu)}]]
-set state_y [snap [expr {([dict get $half_rows V1] + [dict get $half_rows V0] + $bank_height - $state_height) / 2}] $core_lly $row_height down]
+if {$state_macro_place eq "high"} {
+  set state_y [snap [expr {[dict get $half_rows V0] + $bank_height - $state_height}] $core_lly $row_height down]
+} else {
+  set state_y [snap [expr {([dict get $half_rows V1] + [dict get $half_rows V0] + $bank_height - $state_height) / 2}] $core_lly $row_height down]
+}
 place_macro -macro_name [$state getName] -location [list $state_x $state_y] -orientation MY
 puts [format "floorplan: page list %s at (%.3f, %.3f) MY, state %s at (%.3f, %.3f) MY" \
         [$page_list getName] $page_list_x $page_list_y [$state getName] $state_x $state_y]
@@ -198,7 +202,7 @@ foreach cap $read_field_caps {
   lassign $cap row half density width height
   set x [expr {$half eq "low" ? $west_column_x : $east_column_x}]
   set y [dict get $half_rows $row]
-  if {$row in $turned_banks} {
+  if {$row in $turned_banks || [list $row $half] in $turned_banks} {
     set y [expr {$y + $bank_height - $height}]
   }
   set cap_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane}]
@@ -207,17 +211,16 @@ foreach cap $read_field_caps {
           $density $cap_x [expr {$cap_x + $width}] $y [expr {$y + $height}] $row $half]
 }
 
-# Lanes widened beside the rows named in bus_lanes, in both columns, past
-# the outer edge of the pin lane
+# Lanes widened beside the banks named in bus_lanes, past the outer edge of
+# the pin lane
 foreach bus_lane $bus_lanes {
-  lassign $bus_lane row width from
-  foreach x [list $west_column_x $east_column_x] {
-    set lane_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane}]
-    set low_y [dict get $half_rows $row]
-    create_blockage -region [list $lane_x [expr {$low_y + $from}] [expr {$lane_x + $width}] [expr {$low_y + $bank_height}]]
-    puts [format "floorplan: lane widened from %.3f to %.3f um, from %.3f to %.3f um, beside %s" \
-            $lane_x [expr {$lane_x + $width}] [expr {$low_y + $from}] [expr {$low_y + $bank_height}] $row]
-  }
+  lassign $bus_lane row half width from
+  set x [expr {$half eq "low" ? $west_column_x : $east_column_x}]
+  set lane_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane}]
+  set low_y [dict get $half_rows $row]
+  create_blockage -region [list $lane_x [expr {$low_y + $from}] [expr {$lane_x + $width}] [expr {$low_y + $bank_height}]]
+  puts [format "floorplan: lane widened from %.3f to %.3f um, from %.3f to %.3f um, beside %s %s" \
+          $lane_x [expr {$lane_x + $width}] [expr {$low_y + $from}] [expr {$low_y + $bank_height}] $row $half]
 }
 
 # Taps, with rows cut a halo away from the macros

@@ -21,15 +21,11 @@ DETAILED_ROUTE_ARGS ?=
 HOLD_SLACK_MARGIN ?= 0.0094
 SETUP_SLACK_MARGIN ?=
 ROUTE_SETUP_LIMIT ?=
-# Global routing leaves 2 routing cells one track over the derated capacity,
-# with real tracks free: one in front of the east lower V bank's write pins
-# and one over the state macro's grid. The supply stacks, the west K
-# pair-select cells and the V read bus past the write pins were found and
-# removed as causes, but the count still moves by several cells with small
-# changes, and no layout that we built reached zero (run record Global-route
-# overflow). So up to 2 are let through, and more stop the flow before
-# detailed routing.
-ROUTE_OVERFLOW_LIMIT ?= 2
+# Congested routing cells let through from global to detailed routing: none.
+# Global routing of the final layout ends with no cell over the derated
+# capacity, after the supply stacks, the west K pair select, the east V read
+# bus and the state macro were dealt with (run record Global-route overflow).
+ROUTE_OVERFLOW_LIMIT ?= 0
 PRE_GLOBAL_ROUTE_TCL ?=
 PRE_DETAIL_ROUTE_TCL ?=
 ROUTE_ANYWAY ?=

@@ -81,6 +81,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 # cells at SS and at FF: 36 ps at FF for 1.4 times the area of BUFx2, which
 # gives 14 ps.
 set hold_cells {HB4xp67_ASAP7_75t_L}
+# Tree levels above the input of its registers' leaf buffer from which each
+# macro's clock buffer is fed (flow/cts.tcl)
+set macro_clock_levels 2
 
 # Floorplan
 set target_utilization 0.46
@@ -92,7 +95,11 @@ set macro_halo 2.0
 set west_strip 19.0
 set column_channel 23.0
 set pin_lane 3.0
-set turned_banks {K0}
+# Banks turned by 180 degrees (R180), by row (both columns) or as {row half}:
+# their read field faces that of the bank above, so that the pair select
+# takes both inputs from one place and no read bus runs past a write field.
+# The west lower V bank stays mirrored (run record Global-route overflow).
+set turned_banks {K0 {V1 high}}
 # Density caps beside a bank's read field, as {row half percent width_um
 # height_um}, just past the pin lane, from the field's end at the bank's edge
 # (the field is 12.3 um). The pair-select cells of the west K pair are pulled
@@ -100,16 +107,19 @@ set turned_banks {K0}
 # bank's read field, so all 512 read nets of the pair crossed into one field's
 # height (run record Global-route overflow).
 set read_field_caps {{K1 low 40 8.0 12.4}}
-# Lanes widened beside a row's banks, as {row width_um from_um}: the lower V
-# banks are mirrored, so their read bus runs north past their own write
-# field and address pins, from the end of the read field (12.4 um above the
-# bank's lower edge) to the bank's top, and takes the first microns of cells
-# there (run record Global-route overflow).
-set bus_lanes {{V1 3.0 12.4}}
+# Lanes widened beside a bank, as {row half width_um from_um}: the west lower
+# V bank is mirrored, so its read bus runs north past its own write field and
+# address pins, beside the column's write data, from the end of the read
+# field (12.4 um above the bank's lower edge) to the bank's top (run record
+# Global-route overflow).
+set bus_lanes {{V1 low 3.0 12.4}}
 set half_channel 10.0
 set south_band 4.0
 set north_band_min 20.0
 set state_macro_gap 20.0
+# The state macro's top is level with the upper V banks' top (high), out of
+# the path of the V read stream eastwards, or it is centred on the V half
+set state_macro_place high
 # Bank wrappers by generate index. Banks 0 to 3 hold K and 4 to 7 V, and even banks are the low halves.
 set bank_path_pattern {g_bank\[([0-9]+)\]}
 
