@@ -11,11 +11,10 @@ the reasons behind the sizes are in the specification (Rundu-KVB
 specification).
 
 Each measured figure names the run whose layout it was taken from. The
-figures here are those of run signoff-4 and of release 1.0 (run release-1.0),
-which rebuilt the same layout and measured the same figures. ``make handoff``
-prints every such
-figure from the reports of the run that it is given, so that they can be
-compared with these notes (see Deliverables below).
+figures here are those of run signoff-6, whose layout release 1.1 carries
+(see the README). ``make handoff`` prints every such figure from the reports
+of the run that it is given, so that they can be compared with these notes
+(see Deliverables below); for run signoff-6 it printed these figures.
 
 Outline
 -------
@@ -101,32 +100,33 @@ built from the pin.
      - arrival for the port budgets (ps)
    * - ``clk``
      - SS
-     - 254.2
-     - 226.8 to 268.2
-     - 41.4
-     - 268.5
+     - 240.9
+     - 181.2 to 257.1
+     - 75.9
+     - 254.6
    * - ``clk``
      - FF
-     - 154.0
-     - 132.3 to 163.3
-     - 31.0
-     - 165.8
+     - 147.2
+     - 109.1 to 161.1
+     - 52.0
+     - 158.7
    * - ``pclk``
      - SS
-     - 45.2
-     - 44.7 to 45.6
-     - 0.9
-     - 64.0
+     - 46.5
+     - 46.0 to 47.1
+     - 1.1
+     - 67.2
    * - ``pclk``
      - FF
-     - 28.0
-     - 27.3 to 28.6
-     - 1.3
-     - 37.7
+     - 28.8
+     - 28.2 to 29.4
+     - 1.2
+     - 39.2
 
 The first three columns are the project's clock-skew check on the layout of
-run signoff-4, with extracted parasitics and an ideal edge at the clock
-pin. The last is the mean arrival that sign-off computed in the same run and
+run signoff-6, with extracted parasitics and an ideal edge at the clock
+pin. The earliest ``clk`` sinks are the bank macros, which are clocked ahead
+of their registers on purpose, for the hold of their inputs. The last is the mean arrival that sign-off computed in the same run and
 counts the port budgets from. It is timed with the constraints' outside
 driver at the clock pin and their OCV derate, so it lies above the first
 column. The skew limit of the specification is 80 ps.
@@ -275,7 +275,7 @@ The specification limits the static IR drop to 2% of 0.63 V (12.6 mV) on each
 rail at SS and 100 C. The block's drop was computed by sign-off with an ideal
 supply held at every M9 pin, with each bank at 4 mW, the state macro at
 1.5 mW, the page list at 1 mW and the cells at the workload's activity
-(96.9 mW in all).
+(96.5 mW in all).
 
 .. list-table:: Static IR drop at SS, ideal supply at the M9 pins
    :header-rows: 1
@@ -284,13 +284,13 @@ supply held at every M9 pin, with each bank at 4 mW, the state macro at
      - drop (%)
      - drop (mV)
    * - ``VDD``
-     - 1.12
-     - 7.06
+     - 1.15
+     - 7.23
    * - ``VSS``
-     - 1.16
-     - 7.31
+     - 1.13
+     - 7.09
 
-These are from run signoff-4. The chip grid's own drop, from its bumps down
+These are from run signoff-6. The chip grid's own drop, from its bumps down
 to our M9 pins, adds to the figures above, so the chip must budget for both.
 For example, if the chip allows 3% from its bumps to the cells, a block drop
 of 1.2% leaves 1.8% for the chip grid down to our M9 pins. Current density is
@@ -337,7 +337,7 @@ its scan input and every clock gate passes the clock. Both clocks shift at
 10 ns. No chain mixes clocks, and the five first stages of the reset and
 handshake synchronizers are on no chain.
 
-.. list-table:: Chains of run signoff-4
+.. list-table:: Chains of run signoff-6
    :header-rows: 1
 
    * - chains

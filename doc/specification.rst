@@ -853,21 +853,31 @@ K banks fill the north half of each column and V banks the south half. The
 height of the bank stack decides whether the core is tall enough.
 
 Every bank has its read pins at one end of its pin edge, its write pins in
-the middle and its address and control pins at the other end. Six banks are
+the middle and its address and control pins at the other end. Five banks are
 mirrored (MY), with the read pins at the south end. The lower K bank of each
-column (pair 0) is turned by 180 degrees (R180) instead, so that its read
-pins face those of the K bank above it across the halo, and the pair select
-takes both inputs from one place. With both K banks mirrored, the 256 read
-bits of the lower bank ran north past its own write pins to the pair select,
-and the global route was congested there. The V half stays mirrored, because
-turning its lower bank brings both read fields together beside the state
-macro and the V output pipeline, where the congestion was worse.
+column (pair 0) and the lower V bank of the high column (bank 7) are turned
+by 180 degrees (R180) instead, so that their read pins face those of the bank
+above across the halo, and the pair select takes both inputs from one place.
+With both banks of a half mirrored, the 256 read bits of the lower bank run
+north past its own write pins to the pair select, beside the column's write
+data, and the global route was congested there. The lower V bank of the low
+column (bank 6) stays mirrored, because turning it as well congested the
+junction of the low V read fields.
 
 A cell-free lane 3 um wide runs along the pin edge of each column over the
 whole stack, starting four sites beyond the halo. It leaves routing room for
-the buses that pass the pin fields (the V read bus and the write data, which
-reaches all four banks of a column) and keeps the write registers and their
-hold buffers just beyond it.
+the buses that pass the pin fields (the write data, which reaches all four
+banks of a column, and bank 6's read bus) and keeps the write registers and
+their hold buffers just beyond it. Beside bank 6, from the end of its read
+field to its top, the lane is 3 um wider, for its read bus.
+
+Beside the read field of the upper low K bank (bank 2), placement density is
+held to 40% over 8 um past the lane. The pair-select cells of the low K pair
+are pulled north toward their captured registers, and without the cap they
+were packed into that field's height (12.3 um), so that all 512 read nets of
+the pair crossed into the cell area there. The state macro's top is level
+with the top of the upper V banks, out of the way of the V read stream east
+(run record Global-route overflow).
 
 .. list-table:: Height of the core
    :header-rows: 1
@@ -982,15 +992,20 @@ allows at each layer's pitch, or stops with an error if none fits. M9 keeps
 M9 to 2 um, and the IR budget is met without it.
 
 The M5 to M8 stacks have one cut on each via level, and each crossing of an M5
-and an M8 strap has two of them, one reserved-track period (0.256 um) apart
-along the M5 strap. Reserved M6 tracks are 0.256 um apart, so a stack midway
-between two of them has 0.224 um between the edges of two minimum-width routes
-on those tracks. An M6 pad wider than 0.033 um needs 0.072 um on each side, so
-it may be at most 0.080 um tall. Two cuts at the 0.078 um cut pitch make a pad
-0.132 um tall, 0.046 um from each route. One cut with its minimum-area patch
-makes a pad 0.054 um tall, 0.085 um from each route. The script runs the
-router's checker on the finished grid, with the reserved tracks blocked as if
-routes lay on them, and stops on any marker.
+and an M8 strap has two of them along the M5 strap, two reserved-track periods
+(0.512 um) apart where the M8 strap allows and one period (0.256 um) apart
+elsewhere. At 0.512 um the two stacks of a crossing mostly fall in different
+global-routing cells (0.57 um tall). Reserved M6 tracks are 0.256 um apart, so
+a stack midway between two of them has 0.224 um between the edges of two
+minimum-width routes on those tracks. An M6 pad wider than 0.033 um needs
+0.072 um on each side, so it may be at most 0.080 um tall. Two cuts at the
+0.078 um cut pitch make a pad 0.132 um tall, 0.046 um from each route. One cut
+needs a patch for M6's minimum area. The grid tool makes it 0.054 um tall,
+which takes the wide-wire spacing and shuts the two free tracks beside the
+stack's own; the script replaces it with a bar along the track, 0.072 by
+0.032 um, as tall as the vias' own M6 pads, which shuts only the stack's own
+track. The script runs the router's checker on the finished grid, with the
+reserved tracks blocked as if routes lay on them, and stops on any marker.
 
 .. list-table:: IR budget at SS, 0.63 V, 100 C
    :header-rows: 1
@@ -1019,11 +1034,12 @@ Clock tree
 The clock enters at the middle of the north edge. Trunks run on M5 to M7, and
 only the last level into flops, clock gates and macros uses lower layers. The
 macro clock pins hang on the register tree rather than on a tree of their own.
-Each macro has its own clock buffer, fed from one level above the leaf of its
-address and write registers, so that it is clocked about 25 ps ahead of them
-at SS. The macro inputs need 50 ps of hold and have over 440 ps of setup to
-spare, so the earlier clock saves most of their hold buffers. Skew is held
-within 80 ps.
+Each macro has its own clock buffer, fed from two tree levels above the leaf
+of its address and write registers, so that it is clocked ahead of them. The
+macro inputs need 50 ps of hold and have over 440 ps of setup to spare, so
+the earlier clock saves most of their hold buffers. Skew, counted over all
+sinks with the macros, is held within 80 ps; the early macros take most of it
+(75.8 ps at SS in run signoff-6's layout).
 
 Manufacturability rules
 -----------------------

@@ -232,3 +232,35 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 9 congested cells at global route, routed without a marker
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,442 (sign-off cell area)
+   * - `overflow, second round <global-route-overflow.rst>`_, 20 candidates from the floorplan to
+       global route (section Zero overflow)
+     - 2026-12-20
+     - 40673b7 and trees of the record
+     - global route, 8 threads; r, v, x, e1 and e2 to GDS
+     - -36.6 to +23.6 at global route
+     -
+     -
+     - 0 to 13 congested cells; 0 in e1
+     -
+     -
+   * - `signoff-5 <signoff-5.rst>`_, whole sign-off with the record
+     - 2026-12-20
+     - 1e257c1
+     - GDS, SIGNOFF PASS; own checks, pin order and exception table pass
+     - +6.9
+     - 0
+     - +7.7
+     - 2 congested cells at global route, routed without a marker
+     - drc pass (258 rules); router 0 markers
+     - 11,602 (sign-off cell area)
+   * - `signoff-6 <signoff-6.rst>`_, whole sign-off with the record
+     - 2026-12-20
+     - e0c4ebc
+     - GDS, SIGNOFF PASS; own checks, pin order, exception table, views and
+       hand-off pass
+     - +17.0
+     - 0
+     - +11.8
+     - 0 congested cells at global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,430 (sign-off cell area)

@@ -129,10 +129,10 @@ Each check that CI relies on was run once on an input that must fail it.
      - exceptions 2 of 3: 1 of 14 exceptions matches no path, SIGNOFF FAIL
    * - placement's ``check_placement``
      - bank 1 moved onto bank 0 in a copy of ``3_scan.odb``
-     - DPL-0033 after ``Macro and fixed cell overlap check failed (1)``, and the placement step exited 1
+     - the placement check reported one overlap of a macro with a fixed cell, and the placement step exited 1
    * - placement's ``check_power_grid``
      - the 427 M4 to M5 VDD vias over bank 0 removed in a copy of ``3_scan.odb``
-     - PSM-0069 after ``Unconnected instance g_bank\[0\].u_bank.u_macro/VDD``, and the step exited 1
+     - the grid check reported bank 0's VDD pin unconnected, and the step exited 1
    * - ``tools/strip_ports.tcl``
      - a port that the netlist does not have
      - stops with an error

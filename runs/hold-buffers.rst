@@ -518,3 +518,48 @@ Not run or not checked
   hold buffer, and we did not look further into it.
 - The swap of sibling leaves by clock arrival was not measured on its own.
 - Hold-order stopped at the tree stage.
+
+Macro clocks two levels up
+==========================
+
+A later round (record Global-route overflow, section Zero overflow) fed each
+macro's clock buffer two tree levels above the input of its registers' leaf
+buffer instead of one (``macro_clock_levels`` in ``flow/settings.tcl``). The
+macros are clocked earlier, and the hold buffers at their inputs fell by
+half, with fewer cells in front of the write fields, where global routing had
+been congested. Three levels (candidate w) gave 4 congested cells against 1
+and was not routed further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make hold_buffers HOLD_STAGE=final``, own clock-skew check)
+     - one level, layout of 1e257c1
+     - two levels, layout of e0c4ebc
+   * - scan link
+     - 291
+     - 351
+   * - flop data input
+     - 1,680
+     - 1,700
+   * - macro input (buffers for ends)
+     - 3,288 for 2,176
+     - 1,567 for 1,528
+   * - other
+     - 29
+     - 41
+   * - all hold buffers, of all cells
+     - 5,289 of 56,180 (9.4%)
+     - 3,659 of 54,853 (6.7%)
+   * - clock skew at SS / FF (ps)
+     - 29.0 / 23.2
+     - 75.8 / 52.0
+
+The macro-input buffers at one level rose from 2,554 in run signoff-4 to
+3,288 in the layout of 1e257c1, whose floorplan and placement had changed;
+they were not traced further. The skew at two levels is the spread over all
+sinks, and the earliest macros (banks 4 and 6, 181 and 187 ps at SS) lead
+the latest registers (bank 6's write registers, 257 ps) by about 70 ps, more
+than their 50 ps of hold needs; the 80 ps target is met with 4.2 ps to
+spare. In candidates v and x, with the same setting and other floorplans, the
+skew was 50.2 and 53.3 ps, so it moves with the tree.

@@ -32,14 +32,14 @@ Cause
 The M8 straps were 1.6 um wide at a 5.12 um pitch, so VDD and VSS stood
 2.56 - 1.6 = 0.96 um apart. For wires 1.0 um wide or wider that run side by
 side for 1.8 um or more, the technology LEF's spacing table for M8 asks
-1.0 um. The grid tool warned about it, and the router reported it::
+1.0 um. The grid tool warned that 0.96 um is less than the 1.0 um that
+wires of 251.1 um length need, and the router left 97 Metal Spacing
+violations on M8 (the tools' lines are in ``tools/logs/power-grid.txt``).
 
-    [WARNING PDN-9521] Spacing (0.9600 um) specified for layer M8 is less than the 1.0000 um that wires of 251.1000 um length need.
-    Violations left: 97 Metal Spacing on M8.
-
-The same router log has this line, which had not been followed up::
-
-    [WARNING DRT-9916] 7912 violation(s) among cells, or of supplies at pads, fill and blockages, are not counted (first: Metal Spacing on M6); check_drc lists them.
+The same router log has a warning, which had not been followed up, that
+7912 violations among cells, or of supplies at pads, fill and blockages, are
+not counted (the first a Metal Spacing on M6), and that ``check_drc`` lists
+them.
 
 ``drt::check_drc`` on the final database of ``base`` gives 8,009 markers: the
 97 on M8, and 3,958 on VDD and 3,954 on VSS between the M6 pads of the M5 to
@@ -78,7 +78,8 @@ and stopping on any marker::
 
     pdn: 5 patches without a via removed
     pdn: 3956 second stacks added
-    [INFO DRT-9903] check_drc: 0 violations.
+
+and the router's checker then reports 0 violations.
 
 Both guards were seen to fail once. With every entry of the M8 spacing table
 raised to 2.6 um in a copy of the floorplan database, the stage stops with
@@ -189,9 +190,56 @@ The sign-off drc and lvs decks were not run on the new grid. The deck's
 wide-wire rule for M8 asks 1.0 um, and the straps now stand exactly 1.0 um
 apart. Clocks, power, equivalence and gate-level simulation were not run
 either. The router's checker also prints a note that it does not count as
-violations, and the counts grew with the new stacks::
-
-    [INFO DRT-9906] By the stricter reading: 5600 line ends staggered or near a block, 2953 cuts at tight line ends.
+violations, and the counts grew with the new stacks: by its stricter
+reading, 5600 line ends staggered or near a block and 2953 cuts at tight
+line ends.
 
 In ``base`` the line reads 5421 and 2775. We have not found which shapes
 these are.
+
+M6 patches and stack spacing
+============================
+
+A later round (record Global-route overflow, section Zero overflow) found
+that most congested routing cells left by global routing stood on an M5 to
+M8 stack. The minimum-area patch that the grid tool adds on M6 at a
+single-cut stack is 0.054 um across the track, so it takes the wide-wire
+spacing of 0.072 um and shuts the two tracks beside the stack's own: each
+stack closed all three free M6 tracks between two reserved ones. The two
+stacks of a crossing, 0.256 um apart, mostly fell in one global-routing cell
+(0.57 um), whose derated M6 capacity then rounded to zero with one real track
+free.
+
+The grid script now replaces each M6 patch with a bar along the track,
+0.072 um by 0.032 um: the layer's minimum area, as tall as the vias' own M6
+pads (the layer's width), so that it takes the normal spacing and shuts only
+the stack's own track. The second stack of a crossing stands two reserved
+periods (0.512 um) along the M5 strap where the M8 strap allows, one period
+elsewhere. The cut count is unchanged (3,956 second stacks), and the grid's
+own check still finds no marker. The bar's length comes from the layer's
+area and width in the LEF at build time. Two faults in that computation
+while it was written were stopped by the grid's check: bars 68 um long (a
+unit error) gave 439 markers, and bars of 68 nm (an integer division) gave
+7,912 Min Area markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (run signoff-4, 40673b7)
+     - after (run signoff-5, 1e257c1)
+   * - M6 capacity counted by global routing (the router's congestion table)
+     - 735,248
+     - 746,462 in the final layout (e0c4ebc)
+   * - congested routing cells on a stack, candidates of the record
+     - 5 of 6 in candidate a (old patches)
+     - 0 to 2 in every candidate with bars, none in the final layout
+   * - sign-off drc
+     - pass (3 of 3)
+     - pass (3 of 3)
+   * - static IR drop at SS, VDD / VSS
+     - 1.12% / 1.16%
+     - 1.118% / 1.160%, worst at the state macro
+
+The IR figures are sign-off's, from the whole runs signoff-4 and signoff-5;
+run signoff-6 has those of the final layout, with the state macro moved.
