@@ -264,3 +264,24 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells at global route
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,430 (sign-off cell area)
+   * - ci at 7b7a42e, ``.ci/run`` in a fresh clone
+     - 2026-12-20
+     - 7b7a42e
+     - 8 passed, 0 failed in 11 min 42 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release-1.1 <release-1.1.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``
+     - 2026-12-20
+     - 7b7a42e
+     - GDS, SIGNOFF PASS under the release bars, record compared (17 of 17);
+       own checks, views and hand-off pass
+     - +17.0
+     - 0
+     - +11.8
+     - 0 congested cells at global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,430 (sign-off cell area)
