@@ -477,9 +477,10 @@ As in the first round, small changes moved the count by several cells (the
 same idea gave 3 in m and 13 in s), so single counts rank nothing finely.
 The causes above were each seen in the congestion reports of several
 candidates before they were removed, and each change has its reason
-independent of the count. Candidates r and e1 were each built again in the
-working tree from the committed files and gave the same layout (the final
-DEF of e1 has the same checksum in both builds, 24735f9e3f13).
+independent of the count. Candidate r, built again in the working tree from
+the committed files, gave the same global-route figures (2 cells, -23.6 ps),
+and e1 the same final DEF (checksum 24735f9e3f13) in the working tree and in
+the fresh clones of runs signoff-6 and release-1.1.
 
 Final layout
 ------------
