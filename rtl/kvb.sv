@@ -110,6 +110,7 @@ module kvb
   logic                                set_axi_resp;
   logic                                set_axi_stray;
   logic                                set_return_tag;
+  logic                                set_score_value;
   logic                                idle;
   logic [7:0]                          descriptor_count;
   logic [2:0]                          page_count;
@@ -277,6 +278,7 @@ module kvb
     .set_axi_resp         (set_axi_resp),
     .set_axi_stray        (set_axi_stray),
     .set_return_tag       (set_return_tag),
+    .set_score_value      (set_score_value),
     .idle                 (idle),
     .descriptor_count     (descriptor_count),
     .page_count           (page_count),
@@ -527,7 +529,8 @@ module kvb
     .update_context    (update_context),
     .update_tile       (update_tile),
     .update_row        (update_row),
-    .update_data       (update_data)
+    .update_data       (update_data),
+    .set_score_value   (set_score_value)
   );
 
   // Banks and read pipelines

@@ -38,7 +38,7 @@ package kvb_pkg;
   localparam logic [11:0] REG_CONFIG = 12'h018;
   localparam logic [11:0] REG_APB_STATUS = 12'h0fc;
 
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
 
   // AXI
   localparam logic [7:0] AXI_BURST_LENGTH = 8'd63;

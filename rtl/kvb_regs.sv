@@ -31,6 +31,7 @@ module kvb_regs
   input  logic        set_axi_resp,
   input  logic        set_axi_stray,
   input  logic        set_return_tag,
+  input  logic        set_score_value,
   input  logic        idle,
   input  logic [7:0]  descriptor_count,
   input  logic [2:0]  page_count,
@@ -46,9 +47,9 @@ module kvb_regs
   logic        settled;
   logic        write_access;
   logic [9:0]  word;
-  logic [2:0]  status;
-  logic [2:0]  status_set;
-  logic [2:0]  status_clear;
+  logic [3:0]  status;
+  logic [3:0]  status_set;
+  logic [3:0]  status_clear;
   logic [31:0] retired;
   logic        address_valid;
   logic [31:0] read_data;
@@ -113,7 +114,7 @@ module kvb_regs
         read_data = {31'd0, enable};
       end
       REG_STATUS[11:2]: begin
-        read_data = {23'd0, idle, 5'd0, status};
+        read_data = {23'd0, idle, 4'd0, status};
       end
       REG_CREDITS[11:2]: begin
         read_data = {8'd0, rescale_credit_count, v_credit_count, k_credit_count};
@@ -172,12 +173,12 @@ module kvb_regs
   end
 
   // Sticky status, a set in the same cycle as a clear wins
-  assign status_set = {set_return_tag, set_axi_stray, set_axi_resp};
-  assign status_clear = (write_access && word == REG_STATUS[11:2]) ? request_wdata[2:0] : 3'd0;
+  assign status_set = {set_score_value, set_return_tag, set_axi_stray, set_axi_resp};
+  assign status_clear = (write_access && word == REG_STATUS[11:2]) ? request_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      status <= 3'd0;
+      status <= 4'd0;
     end else begin
       status <= (status & ~status_clear) | status_set;
     end

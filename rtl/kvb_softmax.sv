@@ -22,7 +22,8 @@ module kvb_softmax
   output logic [CONTEXT_BITS-1:0] update_context,
   output logic [1:0]              update_tile,
   output logic [3:0]              update_row,
-  output logic [95:0]             update_data
+  output logic [95:0]             update_data,
+  output logic                    set_score_value
 );
 
   localparam int LATENCY = 14;
@@ -72,6 +73,16 @@ module kvb_softmax
     sum_1 <= return_sum;
   end
 
+  // A t that is NaN or plus infinity, or an s that is NaN, is outside the
+  // contract. Such a return is taken as fully masked, so that it restarts the row
+  // empty on a first page and keeps the row otherwise, and it sets the sticky
+  // SCORE_VALUE bit.
+  logic invalid_1;
+
+  assign invalid_1 = ((max_1[30:23] == 8'hff) && ((max_1[22:0] != '0) || !max_1[31]))
+                  || ((sum_1[30:23] == 8'hff) && (sum_1[22:0] != '0));
+  assign set_score_value = valid[1] && invalid_1;
+
   // State read; subnormal inputs are read as zero
   logic [63:0] state;
   logic        first_page_2;
@@ -91,8 +102,12 @@ module kvb_softmax
 
   always_ff @(posedge gated_clk) begin
     first_page_2 <= first_page_1;
-    max_masked_2 <= max_1 == NEGATIVE_INFINITY;
-    max_2 <= (max_1[30:23] == 8'd0) ? {max_1[31], 31'd0} : max_1;
+    max_masked_2 <= (max_1 == NEGATIVE_INFINITY) || invalid_1;
+    if (invalid_1) begin
+      max_2 <= NEGATIVE_INFINITY;
+    end else begin
+      max_2 <= (max_1[30:23] == 8'd0) ? {max_1[31], 31'd0} : max_1;
+    end
     sum_2 <= (sum_1[30:23] == 8'd0) ? 31'd0 : sum_1[30:0];
   end
 
