@@ -59,7 +59,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/softmax_vectors.hex"
+      "tests/cases/softmax_vectors.hex",
+      "tests/cases/score_values.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -72,7 +73,8 @@
       "+test=errors +seed=7",
       "+test=softmax +seed=8",
       "+test=registers +seed=9",
-      "+test=review +seed=10"
+      "+test=review +seed=10",
+      "+test=score_value +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -284,3 +284,39 @@ each one, the RTL was changed for the first four, and the testbench run
      - ``test=review`` case 5: SLVERR on R beat 60 of a K burst and of a V
        burst while the first pass streams, every later beat of the half
        checked (passes on both RTL versions, so the RTL was left alone).
+
+After release 1.1
+-----------------
+
+The interface of release 1.1 left a score return with a ``t`` of NaN or plus
+infinity, or an ``s`` of NaN, outside its contract. The RTL of commit eeda8f6
+closes that case and reads ``VERSION`` 2. The reference model, the interface
+and the testbench were changed with it, and the run named below shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - One such return from the score engine spoils its row for the rest of
+       the head. A ``t`` of plus infinity makes ``m`` plus infinity, the next
+       such ``t`` makes ``m - t`` NaN, and the NaN reaches ``l`` and every
+       later rescale factor of the row until the head's next first page.
+       Software sees nothing of it.
+     - moderate
+     - Such a return is taken as a fully masked row, by rule 1 on a first
+       page and by rule 3 on a later one, so no NaN and no infinite ``m``
+       enters the state. It sets the sticky bit ``STATUS.SCORE_VALUE``
+       (bit 3, W1C). ``CONFIG.VERSION`` reads 2.
+     - ``test=score_value`` with the model's case
+       ``tests/cases/score_values.hex``: each of the three values on a first
+       and on a later page, two rows hit twice, the bit read set, cleared by
+       itself and read clear (passes; on the RTL of release 1.1 the same run
+       fails with 109 errors, among them ``b`` = 1 and ``l'`` = ``s`` for
+       the NaN rows of the first page). The model self-tests replay the
+       case, and fail on the model of release 1.1.

@@ -356,6 +356,12 @@ The block keeps, for each tile and row (64 rows), a running maximum ``m`` and
 a running sum ``l`` in FP32. A return with maximum ``t`` and sum ``s`` for a
 row gives ``m'``, ``l'``, ``a`` and ``b`` by the first rule that applies:
 
+0. ``t`` is NaN or plus infinity, or ``s`` is NaN (a NaN of either sign).
+   Such a return is outside the contract of the score engine. It is taken
+   as a fully masked row: by rule 1 on a page with ``first_page`` = 1, so
+   that the row starts empty, and by rule 3 otherwise, so that the row keeps
+   its state with ``a`` = 1 and ``b`` = 0. It sets ``STATUS.SCORE_VALUE``,
+   and its rescale row leaves in its place in return order.
 1. The page has ``first_page`` = 1 and ``t`` is minus infinity (the row is
    fully masked on the head's first page): ``m'`` = minus infinity,
    ``l'`` = 0, ``a`` = 0, ``b`` = 0. ``s`` is ignored. The row starts empty,
@@ -377,9 +383,12 @@ Subnormal inputs are read as zero. Each operation rounds its result to 24 bits
 as if the exponent range were unbounded, and a rounded result below 2**-126 is
 written as zero, so the product is flushed before the addition. A result too
 large for FP32 becomes plus infinity. A product with a factor of 0 is 0, also
-when the sum is infinite. ``s`` may be plus infinity. A ``t`` that is NaN or
-plus infinity, and an ``s`` that is NaN, are outside this contract, and so no
-NaN enters the state.
+when the sum is infinite. ``s`` may be plus infinity. Neither that nor a
+``t`` of minus infinity sets ``STATUS.SCORE_VALUE``. Rule 0 keeps NaN and an
+infinite ``m`` out of the state. Without it, a ``t`` of plus infinity would
+make ``m`` plus infinity, the next such ``t`` would make ``m - t`` NaN, and
+the NaN would reach ``l`` and every later factor of the row until the head's
+next first page.
 
 ``p(d)`` is 2 to the power ``d``, by table and linear interpolation:
 
@@ -449,10 +458,12 @@ nothing.
        and ``STATUS.IDLE`` is 1
    * - 0x004
      - ``STATUS``
-     - 0 ``AXI_RESP``, 1 ``AXI_STRAY``, 2 ``RETURN_TAG``
+     - 0 ``AXI_RESP``, 1 ``AXI_STRAY``, 2 ``RETURN_TAG``, 3 ``SCORE_VALUE``
      - W1C
      - 0
-     - sticky errors, cleared by writing 1
+     - sticky errors, cleared by writing 1. ``SCORE_VALUE``: a score return
+       had a ``t`` of NaN or plus infinity, or an ``s`` of NaN (rule 0 of the
+       online-softmax update)
    * - 0x004
      - ``STATUS``
      - 8 ``IDLE``
@@ -489,8 +500,9 @@ nothing.
      - ``CONFIG``
      - 3:0 ``CONTEXTS``, 15:8 ``VERSION``
      - RO
-     - ``CONTEXTS``, 1
-     - build parameters
+     - ``CONTEXTS``, 2
+     - build parameters. ``VERSION`` 2 adds ``STATUS.SCORE_VALUE`` and rule
+       0 of the online-softmax update
    * - 0x0FC
      - ``APB_STATUS``
      - 0 ``CORE_RESET``
@@ -581,3 +593,6 @@ Where requests meet
      - the bit stays set.
    * - score return with a wrong tag
      - ``STATUS.RETURN_TAG`` set, applied to the expected row.
+   * - score return with ``t`` NaN or plus infinity, or ``s`` NaN
+     - ``STATUS.SCORE_VALUE`` set, applied as a fully masked row (rule 0 of
+       the online-softmax update).

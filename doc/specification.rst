@@ -338,6 +338,19 @@ ahead of the others: the row starts empty (``m'`` minus infinity, ``l'`` 0,
 ``t`` then finds ``m`` at minus infinity and starts the row from ``t`` and
 ``s``.
 
+The score engine is not meant to return a ``t`` of NaN or plus infinity, or
+an ``s`` of NaN, but one such return would spoil the row for the rest of the
+head. A ``t`` of plus infinity makes ``m`` plus infinity, and the next one
+makes ``m - t`` NaN, which then reaches ``l`` and every later factor. From
+``VERSION`` 2 on, the block takes such a return as a fully masked row, so the
+row starts empty on a first page and keeps its state on a later one
+(Rundu-KVB interface, section Online-softmax update, rule 0). The return also
+sets the sticky bit ``STATUS.SCORE_VALUE`` (bit 3, write 1 to clear), so
+software can tell that the engine sent a value outside its contract. In the
+RTL the check sits on the input register of the pipeline. It turns the
+return's maximum into minus infinity and marks it as masked, and the rules
+that follow are unchanged.
+
 Rows of a tile are started afresh only by a page with ``first_page`` set.
 A head's first page must therefore be read by every tile that later pages of
 the head use, or a tile that first appears later starts from the state of an
@@ -366,7 +379,10 @@ model, which gives the bursts, the K, V and rescale streams with their tags
 and the error bits for given descriptors, memory contents and score returns.
 ``model/softmax_vectors.py`` writes 443 update vectors, every special case
 above among them, to ``tests/cases/softmax_vectors.hex`` for the testbench's
-own reference.
+own reference. ``model/score_values.py`` runs the block model over five pages
+with returns outside the contract and writes each return with its rescale row
+to ``tests/cases/score_values.hex``, which the testbench drives through the
+score port.
 
 Units
 -----
@@ -1132,7 +1148,9 @@ integer FP32 operations bit for bit with correctly rounded float arithmetic,
 table with a 60-digit computation, and the update with float arithmetic within
 tolerance and exactly on every special case. The block model's tests cover the
 descriptor fields, burst addresses, byte order, tags, context order, error
-marks, wrong tags, masked rows and the page-time formula. They run with
+marks, wrong tags, masked rows, returns outside the contract with
+``STATUS.SCORE_VALUE``, the committed score-value case and the page-time
+formula. They run with
 ``python3 -m unittest model.test_kvb_softmax model.test_kvb_model``.
 
 The self-checking testbench is written from the interface by another author
@@ -1168,6 +1186,13 @@ checks against ``tests/cases/softmax_vectors.hex``.
        waiting.
    * - masked rows
      - ``t`` at minus infinity on a first page and on a later page.
+   * - score values (``test=score_value``)
+     - The returns of ``tests/cases/score_values.hex``: ``t`` NaN, ``t``
+       plus infinity and ``s`` NaN, each on a first and on a later page,
+       with rows hit twice and ordinary returns before and after. Every
+       rescale row is checked against the file, and ``STATUS.SCORE_VALUE``
+       is read set, cleared by itself and read clear beside the other sticky
+       bits. ``CONFIG.VERSION`` reads 2.
    * - second review (``test=review``)
      - The cases of the second plan review: a row fully masked on a head's
        first page after a head that left state in it; a core reset shorter

@@ -14,8 +14,8 @@ Runs
 ----
 
 Each run is one entry of ``bench.plusargs`` in ``design.json``. Run times are
-the Verilator wall times in the sign-off run named under Coverage below. All
-nine runs of the first sign-off took 2.4 s together against the limit of 40 s.
+the Verilator wall times in the ``VERSION`` 2 run named under Coverage below,
+where the eleven runs took 2.8 s together against the limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -26,28 +26,28 @@ nine runs of the first sign-off took 2.4 s together against the limit of 40 s.
    * - ``test=workload``
      - 64 pages of four tiles at ``S`` = 24. Prints ``FIGURE page_cycles``
        (128.0).
-     - 0.39
+     - 0.29
    * - ``test=slow_score``
      - 40 pages at a score latency that makes ``4H / CONTEXTS`` about 150
-       cycles. Prints ``FIGURE page_cycles_slow_score`` (150.7).
-     - 0.19
+       cycles. Prints ``FIGURE page_cycles_slow_score`` (149.7).
+     - 0.14
    * - ``test=backpressure +seed=3``
      - Small credit counts, random stalls on every port, each port held for
        300 cycles in turn, and one credit a port at the end.
-     - 0.29
+     - 0.18
    * - ``test=tiles +seed=4``
      - Tile counts of 1 to 4 changing from page to page, bursts that pause
        after their first stream beat, and every fifth K pass answered from
        its first beat. Then the held bursts described below.
-     - 0.49
+     - 0.37
    * - ``test=core_reset +seed=5``
      - Core reset with reads outstanding, APB accesses during it, stray R
        beats after it and reset pulses that cut APB reads and writes.
-     - 0.18
+     - 0.16
    * - ``test=apb_reset +seed=6``
      - APB reset alone while the core streams, with accesses in its last and
        first cycles.
-     - 0.20
+     - 0.17
    * - ``test=errors +seed=7``
      - SLVERR and DECERR on K and V bursts, a wrong ``axi_rlast``, wrong
        return tags, a stray beat and a return with no pass waiting.
@@ -55,11 +55,11 @@ nine runs of the first sign-off took 2.4 s together against the limit of 40 s.
    * - ``test=softmax +seed=8``
      - The 443 model vectors, replayed through the block, and crafted special
        cases with masked rows.
-     - 0.14
+     - 0.12
    * - ``test=registers +seed=9``
      - Reset values, unlisted addresses, W1C bits, a full page list, credits
        reprogrammed while disabled, zero K credits and core resets.
-     - 0.31
+     - 0.41
    * - ``test=review +seed=10``
      - The five cases of the second plan review, one after another (``+case=N``
        runs one alone): a row fully masked on a head's first page after a head
@@ -69,7 +69,66 @@ nine runs of the first sign-off took 2.4 s together against the limit of 40 s.
        a value engine that keeps 16 V beats for hundreds of cycles while K
        passes wait for their contexts; SLVERR on R beat 60 of a K burst and of
        a V burst while the first pass streams.
-     - see Coverage
+     - 0.60
+   * - ``test=score_value +seed=11``
+     - The case ``tests/cases/score_values.hex`` (below) through the score
+       port, every rescale row checked against it in order, then
+       ``STATUS.SCORE_VALUE`` beside the other sticky bits and
+       ``CONFIG.VERSION`` = 2.
+     - 0.15
+
+Returns outside the contract
+----------------------------
+
+A score return whose ``t`` is NaN or plus infinity, or whose ``s`` is NaN,
+is taken as a fully masked row and sets ``STATUS.SCORE_VALUE`` (Rundu-KVB
+interface, section Online-softmax update, rule 0). The bench's own reference
+of the update has the rule, and every run expects the bit from the returns
+that it sends, so ``STATUS`` is checked with bit 3 wherever the other sticky
+bits are.
+
+``model/score_values.py`` writes the case ``tests/cases/score_values.hex``
+with the block model, one return a line with its page, tile, row, ``t``,
+``s``, whether it sets the bit, and the ``a``, ``b`` and ``l'`` that it must
+give. Head A (one page, two tiles) leaves state in every row, with a ``t``
+of minus infinity and an ``s`` of plus infinity, which must not set the bit.
+Head B then has four pages of two tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - page of head B
+     - returns outside the contract
+     - what the rows show
+   * - first
+     - ``t`` = NaN (quiet, negative, smallest and all-ones patterns), ``t``
+       = plus infinity, ``s`` = NaN (also with bit 63 set), on tile 0 rows 0
+       to 7 and tile 1 rows 0 and 1
+     - ``a`` = ``b`` = ``l'`` = 0, although head A left state in the rows
+   * - second
+     - the same kinds on tile 0 rows 9 to 15 and tile 1 rows 0, 2 and 5
+     - ``a`` = 1, ``b`` = 0, ``l'`` = ``l``. The rows emptied on the first
+       page start from ``t`` (``a`` = 0, ``b`` = 1).
+   * - third
+     - tile 0 row 14 and tile 1 row 5 a second time
+     - the rows kept on the second page go on from their own ``m`` and ``l``
+   * - last
+     - none
+     - every row goes on, the twice-hit ones among them
+
+The run first sets the other three sticky bits (a stray R beat, a return with
+no pass waiting, SLVERR on head A's K burst) and reads ``STATUS`` as 0x107
+after head A and 0x10F after head B. Writing 0x8 gives 0x107 and writing 0x7
+then gives 0x100. One more return with a NaN ``t`` sets the bit alone
+(0x108), a write of 0x7 leaves it, and a write of 0x8 clears it. A set in
+the same cycle as a clear is not aimed at, because the bench cannot place a
+return in the cycle in which an APB write reaches the register.
+
+On the RTL of release 1.1 (commit 7b7a42e) the run fails with 109 errors.
+The first are ``CONFIG reads 00000108`` and, on head B's first page,
+``b`` = 1 with ``l'`` = ``s`` where the case has 0. The model's self-tests
+replay the case row by row, and on the model of release 1.1 that test stops
+with ``ValueError: return outside the contract``.
 
 The ten-cycle bound
 -------------------
@@ -127,11 +186,15 @@ both cases, at the bound.
 Coverage
 --------
 
-Coverage counts lines and branches of the RTL over all nine runs. The figures
+Coverage counts lines and branches of the RTL over all runs. The figures
 before come from ``signoff run signoff/kvb.toml --only coverage -j 4`` on the
 bench as first committed, and those after from
-``signoff run signoff/kvb.toml --only bench,coverage,mutants -j 4`` on this
-bench.
+``signoff run signoff/kvb.toml --only bench,coverage,mutants -j 4`` on the
+bench of the first layout. The last column, the ``VERSION`` 2 run, is the
+same command on the RTL of commit eeda8f6 (``VERSION`` 2) with the eleven
+runs of this bench. Release 1.1 counted 789 lines and 332 branches (run
+release-1.1), so the change adds three lines and two branches, and all are
+reached.
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +202,15 @@ bench.
    * - measure
      - before
      - after
+     - ``VERSION`` 2
    * - lines
      - 735 of 739 (99.46 %)
      - 737 of 737 (100 %)
+     - 792 of 792 (100 %)
    * - branches
      - 305 of 309 (98.71 %)
      - 307 of 308 (99.68 %)
+     - 334 of 334 (100 %)
 
 The early answers of the mixed-tiles run reach a context whose 16 rescale
 rows have left before its K pass ends (``kvb_context``, lines 68 to 72). The
@@ -166,22 +232,19 @@ One point is excluded in ``signoff/kvb.toml``.
        power-up value before the reset synchronizer asserts, so no input
        reaches the arm.
 
-One branch is left unreached and is not excluded, because an input can reach
-it. The ``else`` of ``else if (!acknowledge_sync)`` in ``kvb_apb`` (line 82)
-needs an access phase while the synchronized acknowledge of the previous
-access is still high. That acknowledge is seen for two ``pclk`` edges after
-the request falls, and an APB master's next access phase comes three edges
-after it at the earliest, because a setup cycle must come first. Only a master
-that skips the setup phase gets there, and the bench follows APB.
+The bench of the first layout left one branch unreached, the ``else`` of the
+request condition in ``kvb_apb`` that tests ``!acknowledge_sync``. Run
+signoff-2 and the later runs report every branch reached, and so does the
+``VERSION`` 2 run. Which run now reaches that arm was not traced.
 
 Mutants
 -------
 
 The mutant figures use the default draw. Before is the sign-off run of
 ``--only lock,design,bench,mutants`` on the bench as first committed, after
-is the same run on the bench of the first layout, and the last column is
-the whole sign-off run signoff-2 on the RTL of the second review (commit
-182efdb), whose changes redrew the mutants.
+is the same run on the bench of the first layout, signoff-2 is the whole
+sign-off run on the RTL of the second review (commit 182efdb), whose changes
+redrew the mutants, and the last column is the ``VERSION`` 2 run.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +254,30 @@ the whole sign-off run signoff-2 on the RTL of the second review (commit
      - before
      - after
      - signoff-2
+     - ``VERSION`` 2
    * - all modules
      - 26 of 30
      - 29 of 30
      - 29 of 30
+     - 27 of 30
      - 27 of 30
    * - control logic
      - 14 of 20
      - 16 of 20
      - 18 of 20
      - 19 of 20
+     - 19 of 20
+
+The ``VERSION`` 2 run drew the same survivors as signoff-2 (16, 19, 21 and
+98), and none of its 50 mutants lies in the new check of ``kvb_softmax`` or
+in bit 3 of ``STATUS``. A temporary probe in a copy of the RTL outside the
+repository changed that logic by hand in 15 ways (each term of the check
+dropped or forced, the valid dropped, the masked flag and the forced maximum
+removed, the set, clear and read of bit 3 cut, bit 3 cleared by bit 2, and the exponent tests
+widened), and the eleven runs caught all 15, ``test=score_value`` all but the
+two exponent changes, which ``test=softmax`` caught.
+
+The numbers below are those of the ``VERSION`` 2 run, which match signoff-2.
 
 .. list-table:: Survivors of the committed bench
    :header-rows: 1
@@ -210,7 +287,7 @@ the whole sign-off run signoff-2 on the RTL of the second review (commit
      - change
      - outcome
      - reason or test
-   * - 16 (signoff-2)
+   * - 16
      - ``credit_q`` stuck at 0 in ``!credit_q`` of ``drained``
        (``kvb_credit``, line 47, rescale counter)
      - survives
@@ -230,7 +307,7 @@ the whole sign-off run signoff-2 on the RTL of the second review (commit
        returns for one row 13 cycles apart. Returns for one row are at least
        16 returns apart (Rundu-KVB interface, section Online-softmax
        update).
-   * - 95 (98 in signoff-2)
+   * - 98 (95 before signoff-2)
      - ``update_context == send_context`` stuck at 1 (``kvb_return``, line
        167)
      - survives
@@ -241,16 +318,16 @@ the whole sign-off run signoff-2 on the RTL of the second review (commit
        waiting, the arriving row is its own. Wrong tags are applied to the
        expected row and returns with no pass waiting are dropped, so no input
        changes that order.
-   * - 101
+   * - 104 (101 before signoff-2)
      - ``count == beat`` stuck at 0 for the K beat after a read
-       (``kvb_grant``, line 123)
+       (``kvb_grant``, line 132)
      - caught by ``test=tiles +seed=4``
      - The next K beat is read a cycle late when it lands in the cycle of
        the read before it. Usually that still meets the bound, at 10 cycles.
        In the K case of the held bursts its write has also waited at the
        banks, and K beat 1 of the held page comes 11 cycles after its R
        beat.
-   * - 102 (19 in signoff-2)
+   * - 19 (102 before signoff-2)
      - ``request`` stuck at 0 in ``if (!request)`` (``kvb_apb``, line 112)
      - survives
      - The request fields would follow the bus at every ``pclk`` edge instead
@@ -258,15 +335,15 @@ the whole sign-off run signoff-2 on the RTL of the second review (commit
        cycles after the request rises, before the next ``pclk`` edge at which
        they could first differ. An APB master also holds address, direction
        and data until the access ends, and the request has fallen by then.
-   * - 108
+   * - 108 before signoff-2, not drawn since
      - constant of ``count > beat`` changed from 0 to 1 at the start of a V
-       pass (``kvb_grant``, line 123)
-     - caught by ``test=tiles +seed=4``
+       pass (``kvb_grant``, line 132)
+     - caught by ``test=tiles +seed=4`` when it was drawn
      - A V pass that starts with exactly one beat landed waits a cycle. In
        the V case of the held bursts, V beat 0 of the held page comes 11
        cycles after its R beat.
 
-For 95, 21 and 102 a temporary probe in a copy of the bench checked the
+For 98, 21 and 19 a temporary probe in a copy of the bench checked the
 condition each argument rests on, in all nine runs at seeds 1 to 9. It saw
 129,642 arriving rows with none waiting and never another context, no read
 of a row in the cycle of its write, and the APB bus equal to the held request
@@ -277,4 +354,5 @@ Not run here
 ------------
 
 Only the bench, coverage and mutant checks of the sign-off command were run
-for this bench. The gate-level simulations and the other checks were not.
+for this bench and for the ``VERSION`` 2 run. The gate-level simulations and
+the other checks were not.

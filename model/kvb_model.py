@@ -8,6 +8,13 @@ BEATS_PER_HALF = 32
 ROWS_PER_TILE = 16
 RESPONSE_SLVERR = 2
 
+# Registers
+VERSION = 2
+STATUS_AXI_RESP = 1 << 0
+STATUS_AXI_STRAY = 1 << 1
+STATUS_RETURN_TAG = 1 << 2
+STATUS_SCORE_VALUE = 1 << 3
+
 # Page time terms, in cycles of clk
 FILL_CYCLES_PER_PAGE = 128
 READ_LATENCY = 5
@@ -100,9 +107,22 @@ class Result:
     rescale_rows: list = field(default_factory=list)
     axi_resp: bool = False
     return_tag: bool = False
+    score_value: bool = False
     retired: int = 0
     state: dict = field(default_factory=dict)
     credits_before: list = field(default_factory=list)
+
+    @property
+    def status(self):
+        """Sticky bits of STATUS after the run, none cleared; the model has no stray beats."""
+        return ((STATUS_AXI_RESP if self.axi_resp else 0)
+                | (STATUS_RETURN_TAG if self.return_tag else 0)
+                | (STATUS_SCORE_VALUE if self.score_value else 0))
+
+
+def config_word(contexts):
+    """CONFIG as read over APB."""
+    return contexts | VERSION << 8
 
 
 def credits_before_pass(number, contexts):
@@ -207,6 +227,7 @@ def run(descriptors, read_beat, score, contexts=4, cache=0x3, protection=0, stat
                 maximum, total = result.state[key]
             else:
                 raise ValueError(f"row {key} read before any first page")
+            result.score_value |= kvb_softmax.score_value_error(arrival.maximum, arrival.total)
             maximum, total, a, b = kvb_softmax.update(maximum, total, arrival.maximum,
                                                       arrival.total, descriptor.first_page)
             result.state[key] = (maximum, total)

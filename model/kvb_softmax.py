@@ -201,6 +201,12 @@ def p(d_bits):
 
 # Row update
 
+def score_value_error(t_bits, s_bits):
+    """A return that sets STATUS.SCORE_VALUE: t NaN or plus infinity, or s NaN (either sign)."""
+    t_bits &= MASK32
+    return is_nan(t_bits) or t_bits == POSITIVE_INFINITY or is_nan(s_bits & MASK32)
+
+
 def update(m_bits, l_bits, t_bits, s_bits, first_page):
     """One return for one state row: (m', l', a, b) as FP32 bit patterns."""
     m_bits = flush(m_bits & MASK32)
@@ -208,15 +214,13 @@ def update(m_bits, l_bits, t_bits, s_bits, first_page):
     t_bits = flush(t_bits & MASK32)
     s_bits = flush(s_bits & MASK32 & ~SIGN_BIT)
 
-    if is_nan(t_bits) or t_bits == POSITIVE_INFINITY:
-        raise ValueError("return outside the contract")
+    # A NaN or plus infinity from the score engine is taken as a fully masked row
+    if score_value_error(t_bits, s_bits):
+        t_bits = NEGATIVE_INFINITY
 
     # A row masked on a head's first page starts empty, whatever s holds
     if first_page and t_bits == NEGATIVE_INFINITY:
         return NEGATIVE_INFINITY, POSITIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO
-
-    if is_nan(s_bits):
-        raise ValueError("return outside the contract")
 
     if first_page:
         return t_bits, s_bits, POSITIVE_ZERO, ONE

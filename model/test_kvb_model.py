@@ -1,9 +1,13 @@
 """Self-test of the block model: python3 -m unittest model.test_kvb_model"""
 
 import unittest
+from pathlib import Path
 
 from model import kvb_model as kvb
-from model.kvb_softmax import NEGATIVE_INFINITY, ONE, bits_of
+from model import score_values
+from model.kvb_softmax import NEGATIVE_INFINITY, ONE, POSITIVE_INFINITY, bits_of
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def addressed_memory(bad_bursts=()):
@@ -126,6 +130,33 @@ class Errors(unittest.TestCase):
         self.assertEqual((row.a, row.b, row.total), (0, ONE, bits_of(2.0)))
         self.assertEqual(result.state[(0, 3)], (bits_of(2 + 3 / 16), bits_of(3.0)))
 
+    def test_score_values_set_status(self):
+        def scores(pass_, k_beats):
+            returns = steady_scores(pass_, k_beats)
+            if pass_.number == 0:
+                returns[2] = kvb.Return(0x7FC00000, returns[2].total, pass_.context, pass_.tile, 2)
+            if pass_.number == 4:
+                returns[2] = kvb.Return(POSITIVE_INFINITY, returns[2].total, pass_.context, pass_.tile, 2)
+            if pass_.number == 6:
+                returns[2] = kvb.Return(returns[2].maximum, 0xFFC00000, pass_.context, pass_.tile, 2)
+            return returns
+        result = kvb.run(HEAD, addressed_memory(), scores)
+        reference = kvb.run(HEAD, addressed_memory(), steady_scores)
+        self.assertEqual(result.status, kvb.STATUS_SCORE_VALUE)
+        self.assertEqual(reference.status, 0)
+
+        # empty on the first page, kept twice, then started from t
+        rows = [row for row in result.rescale_rows if (row.tile, row.row) == (0, 2)]
+        self.assertEqual([(row.a, row.b, row.total) for row in rows],
+                         [(0, 0, 0), (ONE, 0, 0), (ONE, 0, 0)])
+        self.assertEqual(result.state[(0, 2)], (NEGATIVE_INFINITY, 0))
+        self.assertEqual(result.rescale_rows[:2], reference.rescale_rows[:2])
+
+    def test_plus_infinity_sum_is_no_score_value(self):
+        def scores(pass_, k_beats):
+            return kvb.tagged_returns(pass_, [(NEGATIVE_INFINITY, POSITIVE_INFINITY), (ONE, POSITIVE_INFINITY)] * 8)
+        self.assertFalse(kvb.run(HEAD, addressed_memory(), scores).score_value)
+
     def test_missing_returns_hold_the_page(self):
         def scores(pass_, k_beats):
             return [] if pass_.number == 6 else steady_scores(pass_, k_beats)
@@ -151,6 +182,35 @@ class Contexts(unittest.TestCase):
         # the last V beat of pass 0 granted but its credit not back
         self.assertEqual(kvb.context_violations([("k_first", n) for n in range(4)] + credits[:31] + [("k_first", 4)], 4),
                          [4])
+
+
+class Registers(unittest.TestCase):
+
+    def test_version_and_status_bits(self):
+        self.assertEqual(kvb.VERSION, 2)
+        self.assertEqual(kvb.config_word(8), 0x208)
+        self.assertEqual([kvb.STATUS_AXI_RESP, kvb.STATUS_AXI_STRAY, kvb.STATUS_RETURN_TAG, kvb.STATUS_SCORE_VALUE],
+                         [1, 2, 4, 8])
+
+
+class Cases(unittest.TestCase):
+
+    def test_score_value_case_is_current(self):
+        committed = (CASES / "score_values.hex").read_text().splitlines()
+        self.assertEqual(committed, score_values.lines())
+
+    def test_score_value_case_covers_each_kind(self):
+        kinds = set()
+        for line in score_values.lines():
+            if line.startswith("//"):
+                continue
+            words = line.split()
+            first_page, t, s, flagged = int(words[1]), int(words[6], 16), int(words[7], 16), words[8] == "1"
+            if flagged:
+                kind = "t NaN" if (t & 0x7F800000) == 0x7F800000 and t & 0x7FFFFF else \
+                    "t +inf" if t == POSITIVE_INFINITY else "s NaN"
+                kinds.add((kind, first_page))
+        self.assertEqual(kinds, {(kind, page) for kind in ("t NaN", "t +inf", "s NaN") for page in (0, 1)})
 
 
 class PageTime(unittest.TestCase):

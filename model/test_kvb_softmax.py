@@ -4,9 +4,12 @@ import math
 import random
 import unittest
 from decimal import Decimal, getcontext
+from pathlib import Path
 
 from model import kvb_softmax as sm
 from model.kvb_softmax import bits_of, value_of
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def reference_round(value):
@@ -180,15 +183,54 @@ class Update(unittest.TestCase):
         self.assertEqual(sm.update(two, sm.POSITIVE_INFINITY, bits_of(200.0), two, 0),
                          (bits_of(200.0), two, 0, sm.ONE))
 
-    def test_outside_contract(self):
+    def test_score_values(self):
+        three, two, nine, forty = bits_of(3.0), bits_of(2.0), bits_of(9.0), bits_of(40.0)
+        infinity = sm.NEGATIVE_INFINITY
+        returns = [(0x7FC00000, two), (0xFFC00000, two), (0x7F800001, two), (0xFFFFFFFF, two),
+                   (sm.POSITIVE_INFINITY, two), (three, 0x7FC00000), (three, 0xFFC00001),
+                   (infinity, 0x7FC00000), (0x7FC00000, 0x7FC00000)]
+
+        # first page: the row starts empty, whatever an earlier head left
+        for t, s in returns:
+            self.assertTrue(sm.score_value_error(t, s), (hex(t), hex(s)))
+            self.assertEqual(sm.update(nine, forty, t, s, 1), (infinity, 0, 0, 0), (hex(t), hex(s)))
+
+        # later page: the row keeps its state, also when it is still empty
+        for t, s in returns:
+            self.assertEqual(sm.update(nine, forty, t, s, 0), (nine, forty, sm.ONE, 0), (hex(t), hex(s)))
+            self.assertEqual(sm.update(infinity, 0, t, s, 0), (infinity, 0, sm.ONE, 0), (hex(t), hex(s)))
+
+        # minus infinity as t and plus infinity as s stay inside the contract
+        for t, s in ((infinity, two), (infinity, sm.POSITIVE_INFINITY), (three, sm.POSITIVE_INFINITY),
+                     (three, sm.NEGATIVE_INFINITY), (sm.bits_of(-1e30), two)):
+            self.assertFalse(sm.score_value_error(t, s), (hex(t), hex(s)))
+        self.assertEqual(sm.update(nine, forty, three, sm.POSITIVE_INFINITY, 0),
+                         (nine, sm.POSITIVE_INFINITY, sm.ONE, sm.p(bits_of(-6.0))))
+
+    def test_score_value_case(self):
+        """The committed case replayed row by row, each row's state carried from its last return."""
+        state = {}
+        replayed = 0
+        for line in (CASES / "score_values.hex").read_text().splitlines():
+            if line.startswith("//"):
+                continue
+            words = [int(word, 16) for word in line.split()]
+            first_page, tile, row, t, s = words[1], words[4], words[5], words[6], words[7]
+            m, l = state.get((tile, row), (0, 0))
+            new_m, new_l, a, b = sm.update(m, l, t, s, first_page)
+            self.assertEqual((a, b, new_l), tuple(words[9:12]), line)
+            self.assertFalse(sm.is_nan(new_m) or new_m == sm.POSITIVE_INFINITY or sm.is_nan(new_l), line)
+            state[(tile, row)] = (new_m, new_l)
+            replayed += 1
+        self.assertEqual(replayed, 160)
+
+    def test_state_outside_contract(self):
         with self.assertRaises(ValueError):
-            sm.update(0, 0, 0x7FC00000, 0, 0)
+            sm.update(0x7FC00000, 0, 0, 0, 0)
         with self.assertRaises(ValueError):
-            sm.update(0, 0, 0, 0x7FC00000, 0)
+            sm.update(sm.POSITIVE_INFINITY, 0, 0, 0, 0)
         with self.assertRaises(ValueError):
-            sm.update(0, 0, 0, 0x7FC00000, 1)
-        with self.assertRaises(ValueError):
-            sm.update(0, 0, sm.POSITIVE_INFINITY, 0, 0)
+            sm.update(0, 0x7FC00000, 0, 0, 0)
 
 
 if __name__ == "__main__":

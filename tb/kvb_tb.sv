@@ -146,6 +146,7 @@ module kvb_tb;
   bit expect_axi_resp = 1'b0;
   bit expect_axi_stray = 1'b0;
   bit expect_return_tag = 1'b0;
+  bit expect_score_value = 1'b0;
 
   enable_t enable_state = ENABLE_OFF;
   logic [23:0] credits_register = 24'h10_1010;
@@ -249,6 +250,19 @@ module kvb_tb;
   int directed_rows_checked = 0;
   int credit_waits = 0;
 
+  // Rescale rows that a case file gives, in port order
+  typedef struct packed {
+    logic [15:0] line;
+    logic [15:0] page;
+    logic [1:0]  tile;
+    logic [3:0]  row;
+    logic [95:0] data;
+  } case_row_t;
+
+  Page case_pages [$];
+  case_row_t case_rows [$];
+  int case_rows_checked = 0;
+
   // Handshake outputs against the raw resets
   function automatic void check_reset_outputs();
     if (rst_n === 1'b0) begin
@@ -312,6 +326,7 @@ module kvb_tb;
     expect_axi_resp = 1'b0;
     expect_axi_stray = 1'b0;
     expect_return_tag = 1'b0;
+    expect_score_value = 1'b0;
     enable_state = ENABLE_OFF;
     credits_register = 24'h10_1010;
     attr_register = 7'h03;
@@ -690,6 +705,7 @@ module kvb_tb;
       expect_return_tag = 1'b1;
     end
 
+    if (score_value_error(score_data[31:0], score_data[63:32])) expect_score_value = 1'b1;
     index = 16 * pass.tile + row;
     if (!pass.page.first_page && !state_known[index]) fail($sformatf("bench: state of tile %0d row %0d is unknown", pass.tile, row));
     result = softmax_update(pass.page.first_page, state_max[index], state_sum[index], score_data[31:0], score_data[63:32]);
@@ -783,8 +799,25 @@ module kvb_tb;
                        expected.pass.page.expected_row[16 * expected.pass.tile + expected.row][95:64]));
       end
     end
+    if (case_rows.size() > 0) check_case_row(expected);
     expected.pass.rescales++;
     expected.pass.last_rescale = cycle;
+  endfunction
+
+  function automatic void check_case_row(input RescaleRow expected);
+    case_row_t entry;
+    entry = case_rows.pop_front();
+    case_rows_checked++;
+    if (expected.pass.page.index != int'(entry.page) || expected.pass.tile != int'(entry.tile) || expected.row != int'(entry.row)) begin
+      fail($sformatf("rescale row of page %0d tile %0d row %0d where case line %0d expects page %0d tile %0d row %0d",
+                     expected.pass.page.index, expected.pass.tile, expected.row, entry.line, entry.page, entry.tile, entry.row));
+    end
+    if (rescale_data !== entry.data) begin
+      fail($sformatf("rescale of page %0d tile %0d row %0d (t %h s %h): a %h b %h l' %h, case line %0d expects a %h b %h l' %h",
+                     expected.pass.page.index, expected.pass.tile, expected.row, expected.score_max, expected.score_sum,
+                     rescale_data[31:0], rescale_data[63:32], rescale_data[95:64], entry.line, entry.data[31:0],
+                     entry.data[63:32], entry.data[95:64]));
+    end
   endfunction
 
   // A V credit returns the oldest beat at the value engine. The credit of a pass's last beat
@@ -1069,6 +1102,7 @@ module kvb_tb;
         if (value[0]) expect_axi_resp = 1'b0;
         if (value[1]) expect_axi_stray = 1'b0;
         if (value[2]) expect_return_tag = 1'b0;
+        if (value[3]) expect_score_value = 1'b0;
       end
       REG_CREDITS: begin
         credits_register = value[23:0];
@@ -1105,8 +1139,8 @@ module kvb_tb;
 
   // Expected sticky bits and IDLE
   task automatic check_status(input bit idle, input string when);
-    register_check(REG_STATUS, {23'b0, idle, 5'b0, expect_return_tag, expect_axi_stray, expect_axi_resp}, 32'h0000_0107,
-                   $sformatf("STATUS %s", when));
+    register_check(REG_STATUS, {23'b0, idle, 4'b0, expect_score_value, expect_return_tag, expect_axi_stray, expect_axi_resp},
+                   32'h0000_010f, $sformatf("STATUS %s", when));
   endtask
 
   // Waits
@@ -1816,6 +1850,7 @@ module kvb_tb;
     longint start;
     int k_beats_before;
     int full;
+    int score_pass;
 
     bring_up();
 
@@ -1855,7 +1890,7 @@ module kvb_tb;
     apb_access(1'b1, REG_QUEUE, 32'hffff_ffff, value, slave_error, waits);
     apb_access(1'b1, REG_RETIRED, 32'hffff_ffff, value, slave_error, waits);
     apb_access(1'b1, REG_CONFIG, 32'h0, value, slave_error, waits);
-    apb_access(1'b1, REG_STATUS, 32'hffff_fef8, value, slave_error, waits);
+    apb_access(1'b1, REG_STATUS, 32'hffff_fef0, value, slave_error, waits);
     register_check(REG_QUEUE, 32'h0, 32'h7ff, "QUEUE after a write");
     register_check(REG_RETIRED, 32'h0, 32'hffff_ffff, "RETIRED after a write");
     register_check(REG_CONFIG, {16'h0, VERSION, 4'h0, 4'(contexts)}, 32'h0000_ff0f, "CONFIG after a write");
@@ -1910,15 +1945,20 @@ module kvb_tb;
     extra_return_request = 1'b1;
     wait_cycles(20);
     burst_response[0] = 2;
+    score_pass = score_passes;
+    craft(score_pass, 7, FP_INFINITY, FP_ONE);
     schedule_head(1, 2);
     wait_retired(1);
     wait_drained();
+    crafted_max.delete(16 * score_pass + 7);
+    crafted_sum.delete(16 * score_pass + 7);
+    if (!expect_score_value) fail("bench: the return with t = +inf did not reach the block");
     check_status(1'b1, "with every sticky bit set");
     register_write(REG_STATUS, 32'h0000_0100);
     check_status(1'b1, "after writing IDLE");
     register_write(REG_STATUS, 32'h2);
     check_status(1'b1, "after clearing AXI_STRAY");
-    register_write(REG_STATUS, 32'h5);
+    register_write(REG_STATUS, 32'hd);
     check_status(1'b1, "after clearing every bit");
 
     // A disable stops descriptors and reloads the credit counters
@@ -2289,6 +2329,131 @@ module kvb_tb;
     finish_traffic();
   endtask
 
+  // Pages and returns of a case file, the returns crafted for the passes that the pages will
+  // make, and the rescale rows that they must give. The pages must be the next ones taken.
+  task automatic load_score_case(input string path);
+    int file;
+    string line;
+    int line_number;
+    int number;
+    logic [31:0] word [12];
+    logic [63:0] bits;
+    Page page;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    case_pages.delete();
+    number = score_passes;
+    line_number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      line_number++;
+      if (line.len() < 9 || line.substr(0, 1) == "//") continue;
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h", word[0], word[1], word[2], word[3], word[4], word[5], word[6],
+                  word[7], word[8], word[9], word[10], word[11]) != 12) begin
+        fail($sformatf("unparsed line %0d of %s: %s", line_number, path, line));
+        continue;
+      end
+      if (int'(word[0]) == case_pages.size()) begin
+        if (case_pages.size() > 0) number += case_pages[case_pages.size() - 1].tiles;
+        bits = page_random.next();
+        page = new();
+        page.k_block = bits[28:0];
+        page.v_block = bits[57:29];
+        page.tiles = int'(word[3]);
+        page.first_page = word[1][0];
+        page.last_page = word[2][0];
+        case_pages.push_back(page);
+      end else if (int'(word[0]) != case_pages.size() - 1) begin
+        fail($sformatf("line %0d of %s is on page %0d after page %0d", line_number, path, word[0], case_pages.size() - 1));
+        continue;
+      end
+      if (score_value_error(word[6], word[7]) != word[8][0]) begin
+        fail($sformatf("line %0d of %s: the bench takes t %h s %h as %s the contract", line_number, path, word[6], word[7],
+                       word[8][0] ? "inside" : "outside"));
+      end
+      craft(number + int'(word[4]), int'(word[5]), word[6], word[7]);
+      case_rows.push_back('{line: 16'(line_number), page: 16'(taken.size()) + word[0][15:0], tile: word[4][1:0],
+                            row: word[5][3:0], data: {word[11], word[10], word[9]}});
+    end
+    $fclose(file);
+  endtask
+
+  // Returns with t NaN or plus infinity, or s NaN, from the model's case, and STATUS.SCORE_VALUE
+  // beside the other sticky bits
+  task automatic test_score_value();
+    int loaded;
+    int number;
+
+    bring_up();
+    register_check(REG_CONFIG, {16'h0, VERSION, 4'h0, 4'(contexts)}, 32'h0000_ff0f, "CONFIG");
+    register_check(REG_STATUS, 32'h0000_0100, 32'hffff_ffff, "STATUS after reset");
+    enable();
+
+    // Ordinary traffic leaves SCORE_VALUE clear
+    schedule_heads(6, 1, 4, 3);
+    wait_drained();
+    check_status(1'b1, "after ordinary traffic");
+
+    // The other sticky bits, each by its own fault: a stray R beat, a return with no pass
+    // waiting and SLVERR on the K burst of head A
+    stray_pending = 1;
+    wait_cycles(30);
+    extra_return_request = 1'b1;
+    wait_cycles(30);
+    burst_response[bursts_requested] = 2;
+
+    load_score_case("tests/cases/score_values.hex");
+    loaded = case_rows.size();
+    if (case_pages.size() != 5 || loaded != 160) begin
+      fail($sformatf("bench: the case holds %0d pages and %0d returns, expected 5 and 160", case_pages.size(), loaded));
+    end
+
+    // Head A: t at minus infinity and s at plus infinity leave SCORE_VALUE clear
+    schedule.push_back(case_pages[0]);
+    wait_drained();
+    if (!(expect_axi_resp && expect_axi_stray && expect_return_tag) || expect_score_value) begin
+      fail("bench: the sticky bits before head B are not as planned");
+    end
+    check_status(1'b1, "after head A");
+    register_check(REG_STATUS, 32'h0000_0107, 32'hffff_ffff, "STATUS after head A");
+
+    // Head B, with each kind on a first and on a later page
+    for (int index = 1; index < case_pages.size(); index++) schedule.push_back(case_pages[index]);
+    wait_drained();
+    if (case_rows.size() != 0 || case_rows_checked != loaded) begin
+      fail($sformatf("%0d of the %0d rescale rows of the case seen", case_rows_checked, loaded));
+    end
+    $display("score-value case: %0d rescale rows checked against the file", case_rows_checked);
+    check_status(1'b1, "after head B");
+    register_check(REG_STATUS, 32'h0000_010f, 32'hffff_ffff, "STATUS after head B");
+
+    // SCORE_VALUE clears alone, and the other bits after it
+    register_write(REG_STATUS, 32'h8);
+    register_check(REG_STATUS, 32'h0000_0107, 32'hffff_ffff, "STATUS after writing 1 to SCORE_VALUE");
+    register_write(REG_STATUS, 32'h7);
+    register_check(REG_STATUS, 32'h0000_0100, 32'hffff_ffff, "STATUS after writing 1 to the other sticky bits");
+
+    // Set again alone, it stays when the other bits are cleared
+    number = score_passes;
+    craft(number, 9, 32'hffff_0001, FP_ONE);
+    schedule_head(1, 1);
+    wait_drained();
+    register_check(REG_STATUS, 32'h0000_0108, 32'hffff_ffff, "STATUS with SCORE_VALUE set alone");
+    register_write(REG_STATUS, 32'h7);
+    register_check(REG_STATUS, 32'h0000_0108, 32'hffff_ffff, "STATUS after writing 1 to the other sticky bits");
+    register_write(REG_STATUS, 32'h8);
+    check_status(1'b1, "after clearing SCORE_VALUE again");
+
+    // Ordinary traffic goes on in every row
+    schedule_heads(4, 1, 4, 2);
+    finish_traffic();
+  endtask
+
   // Main sequence
   initial begin
     page_random.state = 64'(seed) * 64'd1000 + 64'd1;
@@ -2315,6 +2480,7 @@ module kvb_tb;
       "softmax": test_softmax();
       "registers": test_registers();
       "review": test_review();
+      "score_value": test_score_value();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -16,7 +16,7 @@ package kvb_tb_pkg;
   localparam logic [11:0] REG_RETIRED = 12'h014;
   localparam logic [11:0] REG_CONFIG = 12'h018;
   localparam logic [11:0] REG_APB_STATUS = 12'h0fc;
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
   localparam int SLOTS = 4;
 
   // Wide enough for two significands aligned across the whole exponent range
@@ -168,6 +168,15 @@ package kvb_tb_pkg;
     return {1'b0, 8'(i + 127), 23'(q - 8388608)};
   endfunction
 
+  // A return outside the contract, which sets STATUS.SCORE_VALUE: t NaN or plus infinity, or s NaN
+  function automatic bit score_value_error(input logic [31:0] score_max, input logic [31:0] score_sum);
+    bit max_nan;
+    bit sum_nan;
+    max_nan = score_max[30:23] == 8'hff && score_max[22:0] != '0;
+    sum_nan = score_sum[30:23] == 8'hff && score_sum[22:0] != '0;
+    return max_nan || score_max == FP_INFINITY || sum_nan;
+  endfunction
+
   // One return for one state row
   function automatic softmax_t softmax_update(input bit first_page, input logic [31:0] max, input logic [31:0] sum,
                                               input logic [31:0] score_max, input logic [31:0] score_sum);
@@ -183,6 +192,7 @@ package kvb_tb_pkg;
     l = fp_flush(sum);
     t = fp_flush(score_max);
     s = fp_flush({1'b0, score_sum[30:0]});
+    if (score_value_error(score_max, score_sum)) t = FP_MINUS_INFINITY;
 
     if (first_page && t == FP_MINUS_INFINITY) begin
       result = '{max: FP_MINUS_INFINITY, sum: FP_ZERO, a: FP_ZERO, b: FP_ZERO};
