@@ -8,9 +8,12 @@ CHECK_TIMEOUT ?= 3600
 # Inputs from the layout
 PLACED_DEF ?= $(SYNTH_OUT)/4_place_detail.def
 FINAL_NETLIST ?= $(SYNTH_OUT)/final.v
-# The clock tree stage stitches the chains again and writes their final order
-SCAN_CHAINS ?= $(SYNTH_OUT)/5_cts_scan_chains.txt
+# The release's chains, with the functional ECO's new flop in its place
+SCAN_CHAINS ?= $(SYNTH_OUT)/11_eco_patch_scan_chains.txt
 FINAL_SPEF ?=
+
+# Spare cells that the layout must keep, as flow/spares.py wrote them
+SPARES_LIST := flow/spares.csv
 
 # Targets of the specification
 SLVT_LIMIT_PCT := 35
@@ -23,8 +26,8 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCKS="$(CHECK_CLOCKS)"
 
 .PHONY: checks checks-rtl checks-layout checks-netlist checks-cases \
   check-reset-rtl check-reset-netlist check-scan check-rules check-slvt check-utilization check-skew \
-  check-rule-clock-layers check-rule-padding check-rule-reserved-tracks \
-  case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed
+  check-rule-clock-layers check-rule-padding check-rule-reserved-tracks check-spares \
+  case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares
 
 # $(call run_check,NAME,COMMAND) runs COMMAND with its log in build/checks/NAME.log and prints
 # its summary line. A run that ends in error, runs out of time or prints no summary fails.
@@ -53,7 +56,7 @@ endef
 
 checks: checks-rtl checks-layout checks-netlist
 checks-rtl: check-reset-rtl
-checks-layout: check-rules check-slvt check-utilization check-skew
+checks-layout: check-rules check-slvt check-utilization check-skew check-spares
 checks-netlist: check-reset-netlist check-scan
 
 # Cell models for simulation: the kit ships one threshold flavour, and the
@@ -102,6 +105,11 @@ check-rule-padding:
 check-rule-reserved-tracks:
 	$(call run_check,rule_reserved_tracks,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(call openroad_script,checks/rule_reserved_tracks.tcl))
 
+# Spare cells in place, unused and off the clock
+check-spares:
+	$(call run_check,spares,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPARES_LIST=$(SPARES_LIST) \
+	  $(call openroad_script,checks/spares.tcl))
+
 # Threshold mix, utilization at the start and skew
 check-slvt:
 	$(call run_check,slvt_share,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
@@ -120,7 +128,7 @@ check-skew-%:
 # Bad inputs: every check must fail on its own, made here from the project's files
 CASES_OUT := $(CHECKS_OUT)/cases
 
-checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed
+checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares
 
 # A copy of the RTL in which axi_arvalid loses its reset
 case-reset: $(CHECKS_OUT)/cells/cells.stamp
@@ -216,6 +224,16 @@ case-placed:
 	  || { tail -n 20 $(CASES_OUT)/reserved/case.log; exit 1; }
 	$(call expect_failure,rule_reserved_tracks,env $(CHECK_ENV) CHECK_DEF=$(CASES_OUT)/reserved/reserved_bad.def \
 	  $(call openroad_script,checks/rule_reserved_tracks.tcl),signal_wires=1 pins=1 supply_wires=[1-9])
+
+# A copy of the final layout with six spares spoiled, one in each way that the
+# spare check counts apart
+case-spares:
+	@mkdir -p $(CASES_OUT)/spares
+	@env $(CHECK_ENV) CASE_DIR=$(CASES_OUT)/spares SOURCE_DEF=$(FINAL_DEF) SPARES_LIST=$(SPARES_LIST) \
+	  $(call openroad_script,tests/cases/spares/break_spares.tcl) > $(CASES_OUT)/spares/case.log 2>&1 \
+	  || { tail -n 20 $(CASES_OUT)/spares/case.log; exit 1; }
+	$(call expect_failure,spares,env $(CHECK_ENV) CHECK_DEF=$(CASES_OUT)/spares/spares_bad.def CHECK_SPARES_LIST=$(SPARES_LIST) \
+	  $(call openroad_script,checks/spares.tcl),missing=1 master=1 moved=1 unfixed=1 outputs=1 inputs=1 clock=1 FAIL)
 
 clean::
 	rm -rf $(CHECKS_OUT)

@@ -48,3 +48,12 @@ proc reserved_track_positions {layer_name} {
   }
   return $positions
 }
+
+# A case's source layout, read into a fresh database; its output folder is made
+proc read_case_layout {} {
+  global out_dir
+  set out_dir $::env(CASE_DIR)
+  file mkdir $out_dir
+  read_kit_views
+  read_def $::env(SOURCE_DEF)
+}

@@ -5,11 +5,7 @@
 
 source flow/settings.tcl
 source checks/kit.tcl
-set out_dir $::env(CASE_DIR)
-file mkdir $out_dir
-
-read_kit_views
-read_def $::env(SOURCE_DEF)
+read_case_layout
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 

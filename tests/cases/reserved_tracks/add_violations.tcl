@@ -6,11 +6,7 @@
 
 source flow/settings.tcl
 source checks/kit.tcl
-set out_dir $::env(CASE_DIR)
-file mkdir $out_dir
-
-read_kit_views
-read_def $::env(SOURCE_DEF)
+read_case_layout
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
