@@ -28,6 +28,7 @@ SYNTH_EXTRA = $(if $(CONTEXTS),contexts=$(CONTEXTS))
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/eco.mk
 -include flow/views.mk
 -include model/model.mk
 -include checks/checks.mk

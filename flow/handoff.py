@@ -17,6 +17,7 @@ parser.add_argument("--signoff", required=True, help="run folder of the whole si
 parser.add_argument("--checks", required=True, help="folder of the project's own checks")
 parser.add_argument("--run", required=True, help="name of the run, for the index and the figures")
 parser.add_argument("--notes", required=True, help="integration notes with @FIGURE:name@ placeholders")
+parser.add_argument("--chains", required=True, help="scan chains of the routed layout")
 parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
 args = parser.parse_args()
 
@@ -51,7 +52,7 @@ deliverables = [
     ("routed database", "layout/kvb.def", layout("final.def")),
     ("GDS", "layout/kvb.gds", layout("final.gds")),
     ("netlist", "layout/kvb.v", layout("final.v")),
-    ("scan chains", "layout/scan_chains.txt", layout("5_cts_scan_chains.txt")),
+    ("scan chains", "layout/scan_chains.txt", args.chains),
     ("pin order", "kvb_pins.csv", args.pin_order),
     ("abstract", "views/kvb.lef", view("kvb.lef")),
 ]
@@ -198,7 +199,7 @@ def signoff_figures():
 
 
 def chain_figures():
-    path = layout("5_cts_scan_chains.txt")
+    path = args.chains
     if not os.path.isfile(path):
         return
     chains = [line.split() for line in open(path) if line.startswith("chain ")]

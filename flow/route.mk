@@ -64,7 +64,9 @@ $(LAYOUT)/7_detail_route.odb: $(LAYOUT)/6_global_route.odb $(ROUTE_COMMON)
 $(LAYOUT)/8_eco.odb: $(LAYOUT)/7_detail_route.odb flow/eco.tcl $(ROUTE_COMMON)
 	$(call route_stage,eco,8_eco)
 
-$(FINAL_VIEWS) &: $(LAYOUT)/8_eco.odb flow/finish.tcl $(ROUTE_COMMON)
+# The final views are those of the functional ECO on release 1.1 (flow/eco.mk).
+# Stages 5 to 8 still take the new RTL's own placement to a routed layout.
+$(FINAL_VIEWS) &: $(LAYOUT)/12_eco_route.odb flow/finish.tcl $(ROUTE_COMMON)
 	$(call route_stage,finish,final)
 
 # Stream from the DEF with the kit's cell layouts; the macros have none

@@ -1,15 +1,16 @@
 # Clock tree, routing and final views of kvb
 #
 # ROUTE_STEP picks the stage: cts goes from 4_place_detail to 5_cts, global
-# to 6_global_route, detail to 7_detail_route, eco to 8_eco and finish to the
-# final views. The tree, ECO and finishing steps are in cts.tcl, eco.tcl and
-# finish.tcl.
+# to 6_global_route, detail to 7_detail_route and eco to 8_eco. eco_route
+# goes from the functional ECO's patched release layout, 11_eco_patch, to
+# 12_eco_route, and finish from there to the final views. The tree, ECO and
+# finishing steps are in cts.tcl, eco.tcl, eco_route.tcl and finish.tcl.
 
 source flow/settings.tcl
 set_thread_count $threads
 set step [setting_from_env ROUTE_STEP cts]
-set stage_input [dict get {cts 4_place_detail global 5_cts detail 6_global_route eco 7_detail_route finish 8_eco} $step]
-set stage_output [dict get {cts 5_cts global 6_global_route detail 7_detail_route eco 8_eco finish final} $step]
+set stage_input [dict get {cts 4_place_detail global 5_cts detail 6_global_route eco 7_detail_route eco_route 11_eco_patch finish 12_eco_route} $step]
+set stage_output [dict get {cts 5_cts global 6_global_route detail 7_detail_route eco 8_eco eco_route 12_eco_route finish final} $step]
 
 # Timing in both modes at the slow and fast corners. The functional scenes
 # take the corners' names, and the shift scenes carry the mode in front.
@@ -154,6 +155,79 @@ proc repair_setup_and_hold {} {
   set_dont_use $dont_use_cells
 
   buffer_bare_ports
+}
+
+# Cells with their master and place, and signal nets with their pins, so
+# that an ECO can tell what it changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc layout_snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# New and resized cells are legalized, the others stay where they are
+proc legalize_new_cells {snapshot} {
+  set cells_before [lindex $snapshot 0]
+  set movable [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set movable $name 1
+    }
+  }
+  legalize_with_others_locked $movable
+}
+
+# Nets of new, resized or moved cells, and nets whose pins changed, lose
+# their wires so that the router takes them up again. Returns their count.
+proc unroute_changed_nets {snapshot} {
+  lassign $snapshot cells_before nets_before
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} {
+      continue
+    }
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $changed]
 }
 
 # Figures of a stage, to the log and to STAGE.figures for the next stage:
@@ -367,6 +441,8 @@ if {$step eq "cts"} {
   finish_detailed_route "detailed route"
 } elseif {$step eq "eco"} {
   source flow/eco.tcl
+} elseif {$step eq "eco_route"} {
+  source flow/eco_route.tcl
 } elseif {$step eq "finish"} {
   source flow/finish.tcl
 } else {

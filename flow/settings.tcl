@@ -41,6 +41,23 @@ proc read_kit_lefs {} {
   }
 }
 
+# Legalize the cells named in the dict movable while every other placed cell
+# is locked, so that nothing else moves
+proc legalize_with_others_locked {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
 # Track positions across a layer's preferred direction
 proc preferred_tracks {layer} {
   set grid [[ord::get_db_block] findTrackGrid $layer]

@@ -370,7 +370,7 @@ class SiteGrid:
 
     # Lower-left corner of the free place nearest the target for a cell of
     # the given sites, one free site on either side, inside the region
-    def nearest(self, sites, target, boxes, dbu, taken):
+    def nearest(self, sites, target, boxes, dbu, taken, padded_cell):
         tx, ty = target
         reach = int(SEARCH_UM * dbu)
         rows, columns = self.span(tx - reach, ty - reach, tx + reach, ty + reach)
@@ -382,8 +382,14 @@ class SiteGrid:
         if count <= 0:
             return None
         fits = (runs[:, sites:sites + count] - runs[:, 0:count]) == sites
-        signal = np.pad(state == 2, ((0, 0), (1, 1)))
-        fits &= ~signal[:, 0:count] & ~signal[:, sites + 1:sites + 1 + count]
+        # The legalizer keeps two padded cells apart by both paddings, and a
+        # padded cell off taps too, so the sites beside a padded spare must be
+        # empty and outside any neighbour's padding
+        blocked = state == 2
+        if padded_cell:
+            blocked = (state != 0) | self.closed[rows, columns]
+        blocked = np.pad(blocked, ((0, 0), (1, 1)))
+        fits &= ~blocked[:, 0:count] & ~blocked[:, sites + 1:sites + 1 + count]
         fits[:, 0] = False
         fits[:, -1] = False
         orient = self.orient[rows]
@@ -592,7 +598,7 @@ def main():
                     group = [m for m in members if m[1].startswith("SDF") == (kind == "tie0") and not m[1].startswith("TIE")]
                     aim = (sum(m[2] + masters[m[1]]["width"] // 2 for m in group) // len(group),
                            sum(m[3] for m in group) // len(group) + row_height // 2)
-                where = grid.nearest(sites, aim, boxes, dbu, footprints[master])
+                where = grid.nearest(sites, aim, boxes, dbu, footprints[master], view["signal"] >= padding_pins)
                 if where is None:
                     fail(f"no free place for {cluster} {kind} within {SEARCH_UM} um of "
                          f"({target[0] / dbu:.3f}, {target[1] / dbu:.3f}) in the {region}")

@@ -10,6 +10,7 @@ source flow/spares_list.tcl
 set entries [read_spares_list $list_file]
 
 read_db $input
+source flow/rules.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -186,7 +186,7 @@ endif
 
 handoff: check_views check_pin_order
 	@$(PYTHON_EXE) flow/handoff.py --layout $(VIEWS_FROM) --views $(VIEWS) --pin-order $(PIN_ORDER) \
-	  --signoff $(HANDOFF_SIGNOFF) --checks $(CHECKS_OUT) --run "$(HANDOFF_RUN)" --notes doc/integration.rst --out $(HANDOFF)
+	  --signoff $(HANDOFF_SIGNOFF) --checks $(CHECKS_OUT) --run "$(HANDOFF_RUN)" --notes doc/integration.rst --chains $(SCAN_CHAINS) --out $(HANDOFF)
 
 clean::
 	rm -rf $(VIEWS) $(HANDOFF)

@@ -1,4 +1,4 @@
-include = "signoff/kvb.limits.toml"
+include = ["signoff/kvb.limits.toml", "signoff/frozen.toml"]
 design = "design.json"
 
 [files]
@@ -103,3 +103,4 @@ reason = "held while the acknowledge is high, and sampled in pclk only once the 
 module = "kvb_context"
 text = ["default: begin"]
 reason = "reset and every arm of the case load one of the six codes FREE to V_DRAIN, so the two spare codes of the 3-bit state appear only as a power-up value before the reset synchronizer asserts, and no input reaches the default arm that clears them"
+

@@ -1,0 +1,77 @@
+# Functional ECO of kvb on the routed layout of release 1.1
+#
+# The final views come from the release's routed database, rebuilt here from
+# the release's own commit, with the spare cells added and the cones of the
+# registers whose next state changed replaced. Placement, clock tree, pins and
+# outline stay as the release left them.
+
+ECO_START_COMMIT := 7b7a42e4dcba8dc17fa07ca22f463f7b79047eba
+ECO_START_DEF_MD5 := 24735f9e3f13
+ECO_START_DIR := $(BUILD)/release-1.1
+ECO_START := $(ECO_START_DIR)/kvb
+ECO_START_VIEWS := $(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/synth.v $(ECO_START)/5_cts_scan_chains.txt
+SPARES_LIST := flow/spares.csv
+ECO_CHAINS := $(LAYOUT)/11_eco_patch_scan_chains.txt
+
+.PHONY: eco_start eco_spares eco_patch eco_route equiv-eco frozen_section
+
+eco_start: $(ECO_START)/final.odb
+eco_spares: $(LAYOUT)/10_eco_spares.odb
+eco_patch: $(LAYOUT)/11_eco_patch.odb
+eco_route: $(LAYOUT)/12_eco_route.odb
+
+# Release 1.1, built by its own rules from its commit. The build is
+# reproducible (run record Release 1.1), so the start database is the one
+# that was signed off. The commit's content never changes, so its name is the
+# only input.
+$(ECO_START_DIR)/commit.sha: FORCE
+	$(call stamp,$@,/dev/null,$(ECO_START_COMMIT))
+
+$(ECO_START_VIEWS) &: $(ECO_START_DIR)/commit.sha
+	@git cat-file -e $(ECO_START_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "eco: the ECO starts from release 1.1, commit $(ECO_START_COMMIT), which this checkout does not hold."; \
+	  echo "eco: clone the repository with its whole history (no --depth) and run make again."; exit 1; }
+	@rm -rf $(ECO_START_DIR)/source && mkdir -p $(ECO_START_DIR)/source
+	@git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_DIR)/source
+	@ln -sfn $(abspath $(ECO_START_DIR)) $(ECO_START_DIR)/source/build
+	@echo "release 1.1 from commit $(ECO_START_COMMIT), log in $(ECO_START_DIR)/make.log"
+	@env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(ECO_START_DIR)/source final > $(ECO_START_DIR)/make.log 2>&1 \
+	  || { tail -n 30 $(ECO_START_DIR)/make.log; exit 1; }
+	@sum=$$(md5sum < $(ECO_START)/final.def | cut -c 1-12); \
+	if [ $$sum != $(ECO_START_DEF_MD5) ]; then \
+	  echo "eco: the rebuilt release DEF has checksum $$sum, not the released $(ECO_START_DEF_MD5)"; \
+	  rm -f $(ECO_START_DIR)/commit.sha; exit 1; \
+	fi; \
+	echo "eco: start DEF checksum $$sum, as released"
+
+# Registers whose next state changed, and the cones that replace their old ones
+$(LAYOUT)/eco_registers.txt: $(SYNTH_OUT)/synth.v $(ECO_START)/synth.v tools/changed_registers.yaml tools/changed_registers.py
+	$(call changed_registers,$(ECO_START)/synth.v,$(SYNTH_OUT)/synth.v,$@)
+
+$(LAYOUT)/eco_cones.tcl: $(SYNTH_OUT)/synth.v $(LAYOUT)/eco_registers.txt flow/eco_cones.py
+	$(PYTHON_EXE) flow/eco_cones.py --netlist $(SYNTH_OUT)/synth.v --registers $(LAYOUT)/eco_registers.txt --out $@
+
+# Spare cells, then the patch, each placed into free sites with every cell
+# of the release locked
+$(LAYOUT)/10_eco_spares.odb: $(ECO_START)/final.odb $(SPARES_LIST) flow/spares.tcl $(LAYOUT_COMMON)
+	$(call layout_run,$(PNR),flow/spares.tcl,10_eco_spares,SPARES_INPUT=$< SPARES_OUTPUT=$@ SPARES_LIST=$(SPARES_LIST))
+
+$(LAYOUT)/11_eco_patch.odb $(ECO_CHAINS) &: $(LAYOUT)/10_eco_spares.odb $(LAYOUT)/eco_cones.tcl \
+  $(ECO_START)/5_cts_scan_chains.txt flow/eco_patch.tcl $(LAYOUT_COMMON)
+	$(call layout_run,$(PNR),flow/eco_patch.tcl,11_eco_patch,ECO_INPUT=$< ECO_OUTPUT=$(LAYOUT)/11_eco_patch.odb \
+	  ECO_CONES=$(LAYOUT)/eco_cones.tcl ECO_CHAINS_IN=$(ECO_START)/5_cts_scan_chains.txt ECO_CHAINS_OUT=$(ECO_CHAINS) \
+	  ECO_CHANGES=$(LAYOUT)/11_eco_patch_changes.txt)
+
+# Repair on the patched paths, routing of the changed nets and refill
+$(LAYOUT)/12_eco_route.odb: $(LAYOUT)/11_eco_patch.odb flow/eco_route.tcl $(ROUTE_COMMON)
+	$(call route_stage,eco_route,12_eco_route)
+
+# The patched layout's netlist against the new RTL, with scan held off
+equiv-eco: $(LAYOUT)/final.v
+	$(call equiv_check,$<,eco,$(SCAN_OUTPUTS),$(SCAN_HELD))
+
+# The sign-off configuration's [frozen] section names what the patch removed
+# and added, so it is written from the patch stage's list and committed
+frozen_section: $(LAYOUT)/11_eco_patch.odb flow/frozen_section.py
+	$(PYTHON_EXE) flow/frozen_section.py --changes $(LAYOUT)/11_eco_patch_changes.txt \
+	  --start $(ECO_START)/final.def --out signoff/frozen.toml
