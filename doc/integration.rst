@@ -16,6 +16,66 @@ figures here are those of run signoff-6, whose layout release 1.1 carries
 of the run that it is given, so that they can be compared with these notes
 (see Deliverables below); for run signoff-6 it printed these figures.
 
+Changes since release 1.1
+-------------------------
+
+Release 1.1 is commit 7b7a42e, on the layout of run signoff-6. Since then the
+block handles one more case at the score port, and its layout was made by a
+functional ECO of the release's routed layout rather than placed and routed
+afresh.
+
+No port changed. A score return whose ``t`` is NaN or plus infinity, or whose
+``s`` is NaN, was outside the contract in release 1.1, and a NaN could then
+enter the row's state. It is now applied as a fully masked return, by rule 1
+of the online-softmax update on a page with ``first_page`` = 1 and by rule 3
+otherwise, and its rescale row leaves in its place in return order
+(Rundu-KVB interface, section Online-softmax update, rule 0). Two registers
+show the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - bits
+     - access
+     - reset
+     - change
+   * - 0x004
+     - ``STATUS``
+     - 3 ``SCORE_VALUE``
+     - W1C
+     - 0
+     - new sticky bit, set by a return that rule 0 applies and cleared by
+       writing 1
+   * - 0x018
+     - ``CONFIG``
+     - 15:8 ``VERSION``
+     - RO
+     - 2
+     - reads 2 (1 in release 1.1)
+
+Software that must run on both versions can read ``CONFIG.VERSION`` before
+it relies on ``STATUS.SCORE_VALUE``. The whole register map is in section
+Registers (APB, north) of the interface document (Rundu-KVB interface).
+
+Nothing moved outside the patch and the spare cells. The ECO starts from the
+routed database of release 1.1, adds the spare cells (section Spare cells
+below) in rows that held only fillers, and replaces the fan-in cones of the
+registers whose next state changed. The new cells are placed in free sites,
+and the old cones' gates that no longer drive anything are removed. The
+placement, clock tree, pins, pin order and outline are those of release 1.1.
+Sign-off's frozen check compares them with the release's DEF, and its only
+exceptions are the removed gates, the new flop and the spare flops. The one
+new flop, ``u_regs.status[3]``, hangs on an existing leaf of the ``clk`` tree
+and joins scan chain 2 (section Scan).
+
+The chip's floorplan and routing over the block therefore stay as they are
+for release 1.1. Every hand-off view (abstract, timing models, parasitics,
+SDC, netlist, GDS, pin order and chain file) is rebuilt from the ECO layout,
+and the chip must take them as one set, since the netlist, the parasitics and
+the chain file are no longer those of release 1.1.
+
 Outline
 -------
 
@@ -337,24 +397,94 @@ its scan input and every clock gate passes the clock. Both clocks shift at
 10 ns. No chain mixes clocks, and the five first stages of the reset and
 handshake synchronizers are on no chain.
 
-.. list-table:: Chains of run signoff-6
+.. list-table:: Chains of release 1.1 with the functional ECO
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each
-   * - all but chain 7
+   * - all but chains 2 and 7
      - ``clk``
      - 1,453
+   * - 2
+     - ``clk``
+     - 1,454
    * - 7
      - ``pclk``
      - 74
 
+The chains are those of release 1.1 (run signoff-6) with one flop more. The
+ECO's new flop ``u_regs.status[3]``, an ``SDFHx1`` at (85.212, 227.070) um
+on the clock leaf ``clknet_leaf_93_clk``, sits at position 1337 of chain 2,
+right after ``u_regs.status[2]``. The spare flops are on no chain.
+
 ASAP7's scan flop drives only an inverted output, so a chain may invert the
-data it shifts. The chain file, written by the clock-tree stage, lists each
-chain in shift order with its clock, length and the polarity of every flop
-and of the chain's output. It is handed off as ``scan_chains.txt``. In
-``func`` ``scan_en`` must be held at 0, and each ``scan_out`` is then 0.
+data it shifts. The chain file lists each chain in shift order with its
+clock, length and the polarity of every flop and of the chain's output. The
+clock-tree stage wrote it for release 1.1, and the ECO's patch stage writes
+it again with the new flop in place. Because the new flop inverts, the output
+of chain 2 is no longer inverted as it was in release 1.1, so scan patterns
+made for release 1.1 must be generated again from the new file. It is handed
+off as ``scan_chains.txt``. In ``func`` ``scan_en`` must be held at 0, and
+each ``scan_out`` is then 0.
+
+Spare cells
+-----------
+
+The layout holds 53 clusters of spare cells, so that a later fix can be made
+in metal alone. The committed list ``flow/spares.csv`` gives every spare's
+name, cell, lower-left corner in um, orientation, floorplan region and
+cluster (``c00`` to ``c52``). Every cluster holds the same 15 cells, named
+``spare_<cluster>_<kind>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (``_ASAP7_75t_L``)
+     - kinds
+     - use
+   * - ``SDFHx1``
+     - ``dff0``, ``dff1``
+     - scan flop, inverted output only
+   * - ``INVx1``
+     - ``inv0``, ``inv1``
+     - inverter, or the select inverter of a mux
+   * - ``BUFx2``
+     - ``buf``
+     - delay or a split load
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - gating and enables
+   * - ``AOI21x1``, ``OAI21x1``
+     - ``aoi21``, ``oai21``
+     - a term added to a condition
+   * - ``AO22x1``
+     - ``ao22``
+     - a mux, with the select on A2 and its inverse on B2. The kit has no
+       MUX2 cell
+   * - ``XOR2x2``
+     - ``xor``
+     - parity and compares
+   * - ``TIELOx1``
+     - ``tie0``, ``tie1``
+     - tie cells, not spares. ``tie0`` holds the flops' inputs and ``tie1``
+       the gates' inputs
+
+Every input of a spare is tied low, on the net ``spare_<cluster>_tie0_net``
+or ``spare_<cluster>_tie1_net``, and every output is open. A spare flop's
+clock pin is tied low too. The spares are FIXED and dont_touch. Clusters are
+placed so that every logic cell lies within 40 um (Manhattan) of the centre
+of one. In run spare-cells the largest such distance was 39.73 um and the
+mean 11.48 um (Rundu-KVB specification, section Spare cells).
+
+To use a spare, clear dont_touch on it and on the tie net in the database,
+since the database refuses new connections to a dont_touch cell. Then cut
+each input that the fix needs from the tie net, connect it to its signal and
+connect the output. Inputs that the fix does not use stay on the tie net. A
+spare flop's clock pin goes to the nearest leaf of the ``clk`` tree, and its
+SE and SI stay tied, so it shifts only if the fix also stitches it into a
+chain. ``make check-spares`` fails on a spare that is connected, moved or
+missing, so the cells that a fix uses must also come off the list.
 
 Hand-off views
 --------------
@@ -448,6 +578,8 @@ project's own checks, or not at all.
   above.
 * The IR drop of the chip grid and the current density in the block's
   straps.
+* The spare cells' places, ties and open outputs, which only ``make
+  check-spares`` holds to their list.
 * The macros' timing at SS and FF, which is estimated from their typical
   views.
 * The detailed router's own check reports spacing markers between the

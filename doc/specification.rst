@@ -1075,6 +1075,122 @@ Padding thins the placement exactly in the pin-dense crossbar, and the
 reserved tracks close a quarter of M6 and M7 where the read data crosses. Both
 are counted in the channel widths above.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later fix can be made in metal
+alone without moving a cell. They stand in clusters of 13 spares and two tie
+cells, and every cluster holds the same kinds, so a fix anywhere finds each
+of them close by.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell (``_ASAP7_75t_L``)
+     - count
+     - for
+   * - ``SDFHx1``
+     - 2
+     - a fix that adds a state bit or a stage. It is the flow's scan flop,
+       so a used one can join a chain.
+   * - ``INVx1``
+     - 2
+     - the commonest fix, and the select inverter of a mux
+   * - ``BUFx2``
+     - 1
+     - delay, or a split load
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - gating and enables of either polarity
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - one more term on an existing condition
+   * - ``AO22x1``
+     - 1
+     - a mux, with an inverter on the select, since the kit has no MUX2
+   * - ``XOR2x2``
+     - 1
+     - parity and compares. ``XOR2x1`` has its inputs on M2, where a routed
+       wire above could short them, and ``XOR2xp5`` is on the dont_use list.
+   * - ``TIELOx1``
+     - 2
+     - one holds the flops' inputs, the other the gates' inputs
+
+Every spare is LVT, of the smallest drive that the dont_use list allows. All
+inputs are tied low, the flops' clock, scan enable and scan input included,
+and all outputs are open. A flop with its clock and scan enable low holds in
+functional mode, so no TIEHI is needed. The spares are on no scan chain,
+and they are FIXED and dont_touch.
+
+Clusters are counted and placed from the routed layout by these rules:
+
+1. One percent of the logic cells, in clusters of 13, is shared among the
+   floorplan regions in proportion to their logic cells. Logic cells are the
+   cells with signal pins, without the clock tree's buffers, inverters and
+   gates.
+2. While some logic cell lies more than 40 um (Manhattan, to the cluster's
+   centre) from every cluster, its region gets one cluster more.
+3. Within a region, the clusters' targets are the centres of gravity of
+   their shares of its logic. Each cell goes to the free place nearest its
+   target that covers only filler sites, stays out of the macro halos, the
+   pin lanes and the density cap beside bank 2, keeps the padding rule
+   towards every cell with signal pins, and, for a flop, keeps its M2 pins
+   clear of the routed M2 wires. The two tie cells go to the middle of the
+   cluster's flops and of its gates.
+
+On the routed layout of release 1.1 this gave 42 clusters by the first rule
+and 11 more by the second, so 53 clusters with 689 spares and 106 tie cells,
+795 cells in all. The bank columns hold no logic and no cluster. The largest
+distance from a logic cell to the centre of the nearest cluster is 39.73 um
+and the mean 11.48 um. The set takes 98.1 um2, under 0.5% of the area that
+fillers held, and leaks 0.96 uW in the kit's TT Liberty at 0.7 V (the mean
+over states). Leakage at SS was not computed. All of these figures are from
+run spare-cells. ``flow/spares.py`` writes the list
+``flow/spares.csv``, which is committed, and ``make check-spares`` fails on
+the final layout if a listed spare is missing, moved, no longer FIXED or
+connected to anything but its cluster's tie cells (Design checks, section
+The checks).
+
+Functional ECO
+--------------
+
+Chip integration holds release 1.1, so the layout of release 1.2 is not
+placed and routed afresh. It is a functional ECO of release 1.1's routed
+database, which keeps that release's placement, clock tree, pins, pin order
+and outline. ``make`` takes it through these stages:
+
+1. ``make eco_start`` builds release 1.1 from its commit (7b7a42e) by that
+   commit's own rules into ``build/release-1.1/``, and stops unless the MD5
+   of its DEF starts with 24735f9e3f13, the checksum of the released DEF.
+2. The equivalence checker compares the release's synthesis netlist with
+   the new one register by register and lists the registers whose next
+   state changed.
+3. ``10_eco_spares`` adds the spare cells of ``flow/spares.csv``.
+4. ``11_eco_patch`` builds the fan-in cones of the changed registers and of
+   any new register from the new synthesis netlist, placed in free sites
+   with every cell of the release locked, and sweeps the old cones' gates
+   that drive nothing any more. A new register becomes a scan flop on the
+   clock leaf of the nearest bit of its own bus, and joins that bit's chain
+   right after it.
+5. ``12_eco_route`` routes the changed nets, times them, repairs the patch
+   alone with every other cell and net dont_touch, and routes again.
+6. The usual finish adds fill and writes the final views.
+
+``make equiv-eco`` proves the patched netlist equal to the new RTL, with scan
+held off. Sign-off's frozen check compares the placement, clock tree, pins,
+pin order and outline with the release's DEF. Its exceptions, the swept
+gates, the new flops and the spare flops, are in ``signoff/frozen.toml``,
+which ``make frozen_section`` writes from the patch stage's list of changes.
+
+For release 1.2 the patch covers ``u_softmax.max_2[31:0]``,
+``u_softmax.max_masked_2`` and ``u_regs.response_rdata`` bits 3, 8 and 9,
+whose next state changed, and the new flop ``u_regs.status[3]``. It added
+140 cells and removed 53, and no repair was needed. The incremental global
+route had no congested cell and the router left no marker (run eco-1.2).
+The stages from the floorplan to ``8_eco`` still take the new RTL's own
+placement to a routed layout, and CI runs them through placement, but the
+final views come from the ECO.
+
 Timing targets
 --------------
 

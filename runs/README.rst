@@ -285,3 +285,36 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells at global route
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,430 (sign-off cell area)
+   * - `spare-cells <spare-cells.rst>`_, spare cells on the routed layout of release 1.1
+     - 2026-12-20
+     - 8af308b (layout of 7b7a42e)
+     - spare stage, 795 cells in 53 clusters, no release cell moved; spare,
+       padding, reserved-track and clock-layer checks pass; tie nets routed
+       in a trial only
+     -
+     -
+     -
+     -
+     - router 0 markers in the routing trial
+     - 98.1 (the spares alone)
+   * - `eco-1.2 <eco-1.2.rst>`_, functional ECO on the routed layout of release 1.1
+     - 2026-12-20
+     - 5415523
+     - final views from the ECO: spares, patch (140 cells added, 53
+       removed), routing of the patch without repair, fill
+     -
+     -
+     -
+     - 0 congested cells at the incremental global route
+     - router 0 markers
+     -
+   * - `release-1.2 <release-1.2.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
