@@ -13,7 +13,7 @@ ECO_START_VIEWS := $(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/sy
 SPARES_LIST := flow/spares.csv
 ECO_CHAINS := $(LAYOUT)/11_eco_patch_scan_chains.txt
 
-.PHONY: eco_start eco_spares eco_patch eco_route equiv-eco frozen_section
+.PHONY: eco_start eco_spares eco_patch eco_route equiv-eco frozen_section doc_picture_eco drc_windows
 
 eco_start: $(ECO_START)/final.odb
 eco_spares: $(LAYOUT)/10_eco_spares.odb
@@ -75,3 +75,14 @@ equiv-eco: $(LAYOUT)/final.v
 frozen_section: $(LAYOUT)/11_eco_patch.odb flow/frozen_section.py
 	$(PYTHON_EXE) flow/frozen_section.py --changes $(LAYOUT)/11_eco_patch_changes.txt \
 	  --start $(ECO_START)/final.def --out signoff/frozen.toml
+
+# Picture of the patch (red) and the spare cells (blue) over the macros,
+# committed with this rule as its generator
+doc_picture_eco: $(LAYOUT)/final.def flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --def $< --out doc/layout_eco.png
+
+# Windows that sampled DRC runs judged, each run in a folder of its own:
+# make drc_windows DRC_RUNS="build/signoff/kvb build/signoff-drc-2 ..."
+DRC_RUNS ?= $(BUILD)/signoff/$(TOP)
+drc_windows:
+	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL_DEF) $(DRC_RUNS)
