@@ -87,7 +87,9 @@ check-reset-netlist: $(CHECKS_OUT)/cells/cells.stamp
 	$(call run_check,reset_x_netlist,$(call check_gate_sim,reset_x_tb,$(CELL_MODELS) $(SIM_MODELS) $(FINAL_NETLIST) $(RESET_HARNESS)))
 
 # Scan shift through every chain of the final netlist
-SCAN_FLOPS = grep -cE '^\s*SDF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1)
+# Scan flops of a netlist, less the spare flops of the list, which are on no chain
+SCAN_FLOPS = awk 'FNR == NR { split($$0, field, ","); if (field[2] ~ /^SDF/) spare[field[1]] = 1; next } \
+  $$1 ~ /^SDF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$$/ && !($$2 in spare) { count++ } END { print count + 0 }' $(SPARES_LIST) $(1)
 
 check-scan: $(CHECKS_OUT)/cells/cells.stamp
 	$(call run_check,scan_shift,$(call check_gate_sim,scan_shift_tb,$(CELL_MODELS) $(SIM_MODELS) $(FINAL_NETLIST) \

@@ -565,7 +565,7 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - reason
    * - ``set_case_analysis 0 [get_ports scan_en]``
      - constant
-     - 22,028
+     - 22,029
      - not set
      - Scan is off in func: the scan muxes select functional data and the clock gates follow their enables.
    * - ``set_case_analysis 0 [get_ports scan_in*]``
@@ -575,8 +575,8 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - scan_in loads only the SI pin of each chain's first flop. With scan_en at 0 every scan flop loads D, so no value of scan_in changes any state in func, and it is timed as a constant. A false path would instead cut the bound of the crossings from scan_in into the chain of the other clock.
    * - ``set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound``
      - setup
-     - 69
-     - 22,038
+     - 70
+     - 22,040
      - The APB request passes a two-flop synchronizer into clk, and the address, direction and write data it qualifies are held until the acknowledge comes back. One period of the faster clock keeps that data settled a full destination cycle before the synchronized request enables its capture, and leaves the first stage a cycle to resolve. The bound names the clocks rather than the registers, because synthesis reads the SDC and maps the handshake logic differently when the registers are named. In shift it also covers the pclk terms of the scan ports at clk flops, which stand for no transfer (see below).
    * - ``set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound``
      - setup
@@ -585,7 +585,7 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - The acknowledge passes a two-flop synchronizer into pclk, and the read data and error it qualifies are held until the request falls. Same bound as the request, and in shift the clk terms of the scan ports at pclk flops.
    * - ``set_false_path -hold -from $apb_handshake -to [get_clocks clk]``
      - hold
-     - 69
+     - 70
      - not set
      - The request crossing has no hold relation, because the clocks have no fixed phase.
    * - ``set_false_path -hold -from $core_handshake -to [get_clocks pclk]``
@@ -596,7 +596,7 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
    * - ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]``
      - hold
      - not set
-     - 22,038
+     - 22,040
      - In shift a path between the clocks is either the register handshake or the term of a scan port against the clock that its flop does not use, since every scan port carries a delay of both clocks. The same port is timed against the flop's own clock, so the other term stands for no transfer, and its hold would compare the latencies of two different trees. Only -through can tell a scan term from the real check of the same port, and sign-off's exceptions check counts no path for such an exception, so the pair of clocks is named.
    * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]``
      - hold
@@ -635,18 +635,18 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - As above for the APB slave in pclk.
    * - path exceptions, summed
      -
-     - 221
-     - 44,342
+     - 223
+     - 44,346
      - Each endpoint once for every exception other than a case analysis that covers it.
    * - any exception
      -
-     - 22,158
-     - 22,158
+     - 22,160
+     - 22,160
      - Endpoints covered by one exception or more, case analysis included.
    * - timed endpoints
      -
-     - 47,141
-     - 69,185
+     - 47,143
+     - 69,188
      - Endpoints with a setup or hold slack in the mode.
 
 Sign-off's exceptions check reports ``excepted_endpoints`` as the sum of the

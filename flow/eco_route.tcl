@@ -63,8 +63,8 @@ extract_wires $results_dir/12_eco_route_first.spef
 report_figures "patch routed"
 set patched [dict create {*}$stage_figures]
 
-# Repair of the patched paths alone. The spare cells are dont_touch already
-# and stay so.
+# Repair of slew, load and timing on the patched paths alone. The spare
+# cells are dont_touch already and stay so.
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -81,6 +81,7 @@ foreach net [$block getNets] {
 
 set snapshot [layout_snapshot]
 global_route -start_incremental
+repair_design
 repair_setup_and_hold
 legalize_new_cells $snapshot
 set changed [unroute_changed_nets $snapshot]
