@@ -6,7 +6,8 @@ CHECKS_OUT := $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 
 # Inputs from the layout
-PLACED_DEF ?= $(SYNTH_OUT)/4_place_detail.def
+# The final layout is an ECO of release 1.1, so its placement is the release's
+PLACED_DEF ?= $(ECO_START)/4_place_detail.def
 FINAL_NETLIST ?= $(SYNTH_OUT)/final.v
 # The release's chains, with the functional ECO's new flop in its place
 SCAN_CHAINS ?= $(SYNTH_OUT)/11_eco_patch_scan_chains.txt
