@@ -11,10 +11,12 @@ the reasons behind the sizes are in the specification (Rundu-KVB
 specification).
 
 Each measured figure names the run whose layout it was taken from. The
-figures here are those of run signoff-6, whose layout release 1.1 carries
-(see the README). ``make handoff`` prints every such figure from the reports
-of the run that it is given, so that they can be compared with these notes
-(see Deliverables below); for run signoff-6 it printed these figures.
+figures here are those of run signoff-8, the functional ECO of release
+1.1's layout (see the README). ``make handoff`` prints every such figure from
+the reports of the run that it is given, so that they can be compared with
+these notes (see Deliverables below). For run signoff-8 it printed these
+figures, the same as for run signoff-6 of release 1.1 but for the length of
+scan chain 2.
 
 Changes since release 1.1
 -------------------------
@@ -184,7 +186,7 @@ built from the pin.
      - 39.2
 
 The first three columns are the project's clock-skew check on the layout of
-run signoff-6, with extracted parasitics and an ideal edge at the clock
+run signoff-8, with extracted parasitics and an ideal edge at the clock
 pin. The earliest ``clk`` sinks are the bank macros, which are clocked ahead
 of their registers on purpose, for the hold of their inputs. The last is the mean arrival that sign-off computed in the same run and
 counts the port budgets from. It is timed with the constraints' outside
@@ -350,7 +352,7 @@ supply held at every M9 pin, with each bank at 4 mW, the state macro at
      - 1.13
      - 7.09
 
-These are from run signoff-6. The chip grid's own drop, from its bumps down
+These are from run signoff-8. The chip grid's own drop, from its bumps down
 to our M9 pins, adds to the figures above, so the chip must budget for both.
 For example, if the chip allows 3% from its bumps to the cells, a block drop
 of 1.2% leaves 1.8% for the chip grid down to our M9 pins. Current density is

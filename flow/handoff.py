@@ -125,7 +125,10 @@ def digest(path, length=None):
 inputs = report.get("inputs", {}) if report else {}
 same_layout = {}
 for name in ("final.def", "final.gds"):
-    judged = [value for path, value in inputs.items() if os.path.basename(path) == name]
+    # The frozen check's start layout is an input too, under the same file name
+    judged = [value for path, value in inputs.items() if os.path.normpath(path) == os.path.normpath(layout(name))]
+    if not judged:
+        judged = [value for path, value in inputs.items() if os.path.basename(path) == name]
     if not os.path.isfile(layout(name)) or len(judged) != 1:
         problems.append(f"layout: cannot compare {layout(name)} with the inputs of the sign-off run")
         continue

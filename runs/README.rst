@@ -298,16 +298,40 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - router 0 markers in the routing trial
      - 98.1 (the spares alone)
    * - `eco-1.2 <eco-1.2.rst>`_, functional ECO on the routed layout of release 1.1
-     - 2026-12-20
-     - 5415523
+     - 2026-12-21
+     - f6099a7 (run signoff-8)
      - final views from the ECO: spares, patch (140 cells added, 53
-       removed), routing of the patch without repair, fill
-     -
-     -
-     -
+       removed), routing of the patch, one buffer of slew repair, fill; no
+       cell of the release moved, tree unchanged
+     - +17.1
+     - 0
+     - +11.8
      - 0 congested cells at the incremental global route
      - router 0 markers
-     -
+     - 11,534 (sign-off cell area)
+   * - signoff-7, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+     - 2026-12-20
+     - 4959228
+     - SIGNOFF PASS (28 passed, frozen judged); own utilization check failed
+       for want of a placed DEF (runs/signoff-8.rst)
+     - +17.1
+     - 0
+     - +11.8
+     - 0 congested cells at the incremental global route
+     - 0 judged (110 of 546 windows), and 0 in two more draws of 110
+       (218 distinct windows); router 0 markers
+     - 11,534 (sign-off cell area)
+   * - `signoff-8 <signoff-8.rst>`_, ``make signoff SIGNOFF_FLAGS=--record``
+     - 2026-12-21
+     - f6099a7
+     - GDS, SIGNOFF PASS (28 passed, frozen judged), record written; own
+       checks, views and hand-off pass
+     - +17.1
+     - 0
+     - +11.8
+     - 0 congested cells at the incremental global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,534 (sign-off cell area)
    * - `release-1.2 <release-1.2.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``
      -
      -

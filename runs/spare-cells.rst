@@ -183,7 +183,14 @@ rules:
   density cap beside bank 2 (the DEF's placement blockages);
 * it keeps one free site on each side against every cell with signal pins,
   spares included, which keeps the padding rule both ways (``SDFHx1`` and
-  ``AO22x1`` have five signal pins, and so have many start cells);
+  ``AO22x1`` have five signal pins, and so have many start cells). A padded
+  spare also keeps its free sites outside any neighbour's padding and off
+  the taps, because the legalizer's own check keeps two padded cells apart
+  by both paddings and counts a tap in the padding. The first list, without
+  that rule, passed our padding rule but failed the legalizer's check on 57
+  padded spares beside a padded cell or a tap, when the patch stage
+  legalized its cells; the stage now loads the padding before its own
+  ``check_placement``, so that it stops there instead;
 * a flop's own M2 (its pins D, SE and SI and its obstruction, seven
   stretches of M2 track) meets no M2 wire or via pad of the routed layout
   within the M2 spacing. The generator reads the 645,012 M2 shapes of the
@@ -326,7 +333,7 @@ Rule checks
      - PASS, 359 trunks
    * - ``check_placement``
      - not run here
-     - passes in the stage, and in OpenROAD on its DEF
+     - passes in the stage with the padding loaded (list of commit 5415523)
    * - ``spares``
      - FAIL, ``missing=795``
      - PASS, ``listed=795``, 106 flop clock pins
@@ -402,6 +409,6 @@ Open items
   routing, repair and refill stages follow.
 * The check runs on ``FINAL_DEF``, so ``checks-layout`` fails on release 1.1
   until the ECO's final views hold the spares.
-* The spare flops are dont_touch, which stops the tree builder (ODB-0370) if
+* The spare flops are dont_touch, which stops the tree builder if
   a later stage rebuilds the clock tree. This ECO keeps the tree.
 * The distances are Manhattan, from cell centre to cluster centre.
