@@ -332,13 +332,24 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells at the incremental global route
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,534 (sign-off cell area)
+   * - ci at 633fbc8, ``.ci/run`` in a fresh clone
+     - 2026-12-21
+     - 633fbc8
+     - 8 passed, 0 failed in 11 min 0 s
+     -
+     -
+     -
+     -
+     -
+     -
    * - `release-1.2 <release-1.2.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 2026-12-21
+     - 633fbc8
+     - GDS, SIGNOFF PASS under the release bars (29 passed, frozen judged),
+       record compared (17 of 17); own checks, views and hand-off pass
+     - +17.1
+     - 0
+     - +11.8
+     - 0 congested cells at the incremental global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,534 (sign-off cell area)
