@@ -1,4 +1,16 @@
-# Rundu-KVB constraints in ps and fF; KVB_MODE picks func (the default) or shift
+# Rundu-KVB constraints in ps and fF; KVB_MODE picks func (the default) or shift, KVB_GRADE the speed grade
+
+# Speed grade
+# kvb runs clk at 8,533 MT/s over 8 and kvb9600 at 9,600 MT/s over 8. Every port budget stays in ps.
+if {[info exists ::env(KVB_GRADE)]} {
+    set grade $::env(KVB_GRADE)
+} else {
+    set grade kvb
+}
+set grade_periods {kvb 937 kvb9600 833}
+if {![dict exists $grade_periods $grade]} {
+    error "KVB_GRADE is $grade, expected one of [dict keys $grade_periods]"
+}
 
 if {[info exists ::env(KVB_MODE)]} {
     set mode $::env(KVB_MODE)
@@ -11,7 +23,7 @@ if {$mode ni {func shift}} {
 
 # Budgets by mode
 if {$mode eq "func"} {
-    set clk_period 937
+    set clk_period [dict get $grade_periods $grade]
     set pclk_period 10000
     set axi_in 375
     set axi_out 420
@@ -157,11 +169,12 @@ if {$mode eq "func"} {
 }
 
 # Resets
-# Both pins get an input delay of 0, rst_n against clk and presetn against pclk, so that no path from them is
-# left unclocked. The maximum delays below take the place of their setup checks, and into the synchronizers the
-# false paths remove hold. Every path from an asynchronous pin keeps a bound.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# Both pins are asynchronous, so their input delay of 0 counts from the clock's edge at its source, with no tree
+# latency, rst_n against clk and presetn against pclk. That leaves no path from them unclocked. The maximum delays
+# below take the place of their setup checks, and the hold false paths remove hold. Every path from an
+# asynchronous pin keeps a bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set rst_n_sync [get_cells {u_reset_sync.first_stage$* u_apb.u_rst_n_sync.first_stage$*}]
 set presetn_sync [get_cells {u_apb.u_presetn_sync.first_stage$*}]
 if {[llength $rst_n_sync] != 2 || [llength $presetn_sync] != 1} {
@@ -178,9 +191,16 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync 
 set_false_path -hold -from [get_ports presetn] -to $presetn_sync
 
 # Handshake outputs gated by the raw resets
+set core_handshake_outputs [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}]
 # Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the
-# logic behind it is in reset. The bound is one clock period and includes the port's output budget, so a reset
-# that asserts a full cycle before an edge is seen by the peer at that edge.
-set_max_delay -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}] $clk_period
+# logic behind it is in reset. The reset asserts against the peer's clock edge, and the peer's clock arrives
+# through the chip's tree as ours does, so the tree latency is charged to neither end. The bound is one period
+# from the pin, less the port's output budget and the setup uncertainty, which the output delay and the clock
+# bring in. A reset that asserts a full cycle before an edge is then seen by the peer at that edge.
+set_max_delay -from [get_ports rst_n] -to $core_handshake_outputs $clk_period
+# The reset asserts asynchronously to the peer, so the path has no hold relation.
+set_false_path -hold -from [get_ports rst_n] -to $core_handshake_outputs
 # As above for the APB slave in pclk.
 set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period
+# No hold relation from presetn either.
+set_false_path -hold -from [get_ports presetn] -to [get_ports apb_ready]
