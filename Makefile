@@ -5,10 +5,20 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 TOP := kvb
-CONFIG := signoff/kvb.toml
 MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# Speed grade of this build, both of the top module kvb: kvb at 1.067 GHz, on the layout of release 1.2,
+# and kvb9600 at 1.2 GHz, on a layout of its own. The constraints read the grade from KVB_GRADE.
+GRADES := kvb kvb9600
+GRADE ?= kvb
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), expected one of $(GRADES))
+endif
+export KVB_GRADE := $(GRADE)
+DESIGN_FILE := $(if $(filter kvb,$(GRADE)),design.json,designs/$(GRADE).json)
+CONFIG := signoff/$(GRADE).toml
+
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 RTL_FILES := $(call design," ".join(d["files"]))
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
@@ -18,17 +28,20 @@ SIM_MODELS := $(wildcard models/*.sv)
 OPENROAD ?= openroad
 
 BUILD := build
-SYNTH_OUT := $(BUILD)/kvb
-LOGS := $(BUILD)/synth
+SYNTH_OUT := $(BUILD)/$(GRADE)
+LOGS := $(BUILD)/synth/$(GRADE)
 
 # Contexts of the top, when synthesis is to override the RTL's default
 CONTEXTS ?=
 SYNTH_EXTRA = $(if $(CONTEXTS),contexts=$(CONTEXTS))
+SYNTH_SETTINGS = grade=$(GRADE) $(SYNTH_EXTRA)
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+ifeq ($(GRADE),kvb)
 -include flow/eco.mk
+endif
 -include flow/views.mk
 -include model/model.mk
 -include checks/checks.mk
@@ -58,7 +71,7 @@ synth: $(SYNTH_OUT)/synth.v
 SYNTH_LOG = $(LOGS)/$(notdir $(SYNTH_OUT)).log
 
 $(SYNTH_OUT)/synth.sha: FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_EXTRA))
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/synth.sha
 	@mkdir -p $(LOGS)
@@ -72,7 +85,7 @@ $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/synth.sha
 # in REMOVED are taken off the reference and off a copy of the netlist, and HELD lists the inputs held constant.
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder
 # behind build/ with its inputs one level down.
-EQUIV_ROOT = $(shell readlink -f $(BUILD))/equiv
+EQUIV_ROOT = $(shell readlink -f $(BUILD))/equiv/$(GRADE)
 
 define equiv_check
 @echo "equivalence of $(1) with the RTL, log in $(LOGS)/equiv_$(2).log"
@@ -101,7 +114,7 @@ equiv-placed: $(PLACED).v
 	$(call equiv_check,$<,placed,$(SCAN_OUTPUTS),$(SCAN_HELD))
 
 # The same check on a copy of the placed netlist with one AND gate made an OR gate must find a difference
-EQUIV_CASE := $(BUILD)/equiv-case
+EQUIV_CASE := $(BUILD)/equiv-case/$(GRADE)
 
 case-equiv-placed: $(PLACED).v
 	@mkdir -p $(EQUIV_CASE)
@@ -119,19 +132,19 @@ equiv-placed-case:
 
 # Testbench runs, one for each plusargs entry of design.json
 bench:
-	@mkdir -p $(BUILD)/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@mkdir -p $(BUILD)/bench/$(GRADE)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(BUILD)/bench/$(GRADE)/runs.txt
 	@failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-	  log=$(BUILD)/bench/$$name.log; \
+	  log=$(BUILD)/bench/$(GRADE)/$$name.log; \
 	  if $(call bench_run,$$plusargs +period_ns=$(FIRST_PERIOD)) < /dev/null > $$log 2>&1 \
 	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "PASS $$name"; \
 	  else \
 	    echo "FAIL $$name (see $$log)"; failed=$$((failed + 1)); \
 	  fi; \
-	done < $(BUILD)/bench/runs.txt; \
+	done < $(BUILD)/bench/$(GRADE)/runs.txt; \
 	[ $$failed -eq 0 ]
 
 # Lint
@@ -144,17 +157,17 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 signoff-landing:
-	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(GRADE)
 
 signoff-ci: $(EARLY_INPUT)
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-landing || failed=1; \
-	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early || failed=1; \
+	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early/$(GRADE) || failed=1; \
 	[ $$failed -eq 0 ]
 
 # Early check of the constraints on the placed design
 early-placed: $(PLACED).odb
-	signoff run $(CONFIG) --early $(PLACED).def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+	signoff run $(CONFIG) --early $(PLACED).def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early/$(GRADE)
 
 # Reference model self-tests
 model-test:

@@ -10,7 +10,6 @@ ECO_START_DEF_MD5 := 24735f9e3f13
 ECO_START_DIR := $(BUILD)/release-1.1
 ECO_START := $(ECO_START_DIR)/kvb
 ECO_START_VIEWS := $(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/synth.v $(ECO_START)/5_cts_scan_chains.txt
-SPARES_LIST := flow/spares.csv
 ECO_CHAINS := $(LAYOUT)/11_eco_patch_scan_chains.txt
 
 .PHONY: eco_start eco_spares eco_patch eco_route equiv-eco frozen_section doc_picture_eco drc_windows
@@ -83,6 +82,45 @@ doc_picture_eco: $(LAYOUT)/final.def flow/eco_picture.py
 
 # Windows that sampled DRC runs judged, each run in a folder of its own:
 # make drc_windows DRC_RUNS="build/signoff/kvb build/signoff-drc-2 ..."
-DRC_RUNS ?= $(BUILD)/signoff/$(TOP)
+DRC_RUNS ?= $(BUILD)/signoff/$(GRADE)
 drc_windows:
 	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL_DEF) $(DRC_RUNS)
+
+# Release 1.2's final DEF
+# An edit for the other grade in a shared RTL file, constraint or script can
+# change the synthesis of a patched cone, and so the ECO, while every proof
+# still passes. The build of kvb therefore stops when its final DEF differs
+# from release 1.2's. A justified change commits the new checksum here with
+# its reason.
+FINAL_DEF_MD5 := 7adbd010fa1c
+FINAL_DEF_CHECKED := $(LAYOUT)/final_def_checked.txt
+
+define final_def_check
+sum=$$(md5sum < $(1) | cut -c 1-12); \
+if [ "$$sum" != "$(FINAL_DEF_MD5)" ]; then \
+  echo "final_def: $(1) has checksum $$sum, not release 1.2's $(FINAL_DEF_MD5)"; exit 1; \
+fi; \
+echo "final_def: $(1) has release 1.2's checksum $$sum"
+endef
+
+.PHONY: check_final_def case_final_def
+
+check_final_def: $(FINAL_DEF_CHECKED)
+
+$(FINAL_DEF_CHECKED): $(LAYOUT)/final.def
+	@$(call final_def_check,$<) > $@.new || { cat $@.new; rm -f $@.new $@; exit 1; }
+	@mv $@.new $@ && cat $@
+
+route gds: $(FINAL_DEF_CHECKED)
+
+# The check must fail on a copy of the final DEF with one cell moved by one site
+case_final_def: $(LAYOUT)/final.def
+	@mkdir -p $(LAYOUT)/cases
+	@awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break }; done = 1 } { print }' \
+	  $< > $(LAYOUT)/cases/final_moved.def
+	@! cmp -s $< $(LAYOUT)/cases/final_moved.def || { echo "case_final_def: no placed cell to move"; exit 1; }
+	@if ( $(call final_def_check,$(LAYOUT)/cases/final_moved.def) ); then \
+	  echo "case_final_def: the moved copy passed"; exit 1; \
+	else \
+	  echo "case_final_def: the moved copy failed as it must"; \
+	fi

@@ -29,7 +29,7 @@ ROUTE_OVERFLOW_LIMIT ?= 0
 PRE_GLOBAL_ROUTE_TCL ?=
 PRE_DETAIL_ROUTE_TCL ?=
 ROUTE_ANYWAY ?=
-ROUTE_ENV = SDC_FILE=$(ROUTE_SDC) CTS_ARGS="$(CTS_ARGS)" GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
+ROUTE_ENV = SDC_FILE=$(ROUTE_SDC) GLOBAL_ROUTE_FROM=$(GLOBAL_ROUTE_FROM) FINISH_FROM=$(FINISH_FROM) CTS_ARGS="$(CTS_ARGS)" GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
   ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_ANYWAY=$(ROUTE_ANYWAY) \
@@ -41,7 +41,20 @@ route_stage = $(call layout_run,$(PNR),flow/route.tcl,$(2),ROUTE_STEP=$(1) $(ROU
 
 FINAL_VIEWS := $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.spef
 
-.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers
+# kvb's final views are the functional ECO on release 1.1 (flow/eco.mk), and the spare cells are those of
+# the committed list. Stages 5 to 8 still take the new RTL's own placement to a routed layout. kvb9600 is
+# finished from its own layout, whose spare cells are placed after the clock tree, before routing.
+ifeq ($(GRADE),kvb)
+SPARES_LIST := flow/spares.csv
+FINISH_FROM := 12_eco_route
+GLOBAL_ROUTE_FROM := 5_cts
+else
+SPARES_LIST := $(LAYOUT)/spares.csv
+FINISH_FROM := 8_eco
+GLOBAL_ROUTE_FROM := 5_spares
+endif
+
+.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers paths
 
 clock_tree: $(LAYOUT)/5_cts.odb
 global_route: $(LAYOUT)/6_global_route.odb
@@ -55,7 +68,17 @@ route: final gds route_picture
 $(LAYOUT)/5_cts.odb: $(LAYOUT)/4_place_detail.odb flow/cts.tcl flow/scan.tcl $(ROUTE_COMMON)
 	$(call route_stage,cts,5_cts)
 
-$(LAYOUT)/6_global_route.odb: $(LAYOUT)/5_cts.odb $(ROUTE_COMMON)
+# Spare cells of kvb9600: clusters in the free sites of its placement with the clock tree, every other
+# cell kept where it is
+$(LAYOUT)/spares.csv: $(LAYOUT)/5_cts.odb flow/spares.py
+	$(PYTHON_EXE) flow/spares.py --def $(LAYOUT)/5_cts.def --out $@ --source "the clock tree stage of $(GRADE)" \
+	  > $(LAYOUT_LOGS)/spares_list.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/spares_list.log; exit 1; }
+	@tail -n 3 $(LAYOUT_LOGS)/spares_list.log
+
+$(LAYOUT)/5_spares.odb: $(LAYOUT)/5_cts.odb $(LAYOUT)/spares.csv flow/spares.tcl $(LAYOUT_COMMON)
+	$(call layout_run,$(PNR),flow/spares.tcl,5_spares,SPARES_INPUT=$< SPARES_OUTPUT=$@ SPARES_LIST=$(LAYOUT)/spares.csv)
+
+$(LAYOUT)/6_global_route.odb: $(LAYOUT)/$(GLOBAL_ROUTE_FROM).odb $(ROUTE_COMMON)
 	$(call route_stage,global,6_global_route)
 
 $(LAYOUT)/7_detail_route.odb: $(LAYOUT)/6_global_route.odb $(ROUTE_COMMON)
@@ -64,9 +87,7 @@ $(LAYOUT)/7_detail_route.odb: $(LAYOUT)/6_global_route.odb $(ROUTE_COMMON)
 $(LAYOUT)/8_eco.odb: $(LAYOUT)/7_detail_route.odb flow/eco.tcl $(ROUTE_COMMON)
 	$(call route_stage,eco,8_eco)
 
-# The final views are those of the functional ECO on release 1.1 (flow/eco.mk).
-# Stages 5 to 8 still take the new RTL's own placement to a routed layout.
-$(FINAL_VIEWS) &: $(LAYOUT)/12_eco_route.odb flow/finish.tcl $(ROUTE_COMMON)
+$(FINAL_VIEWS) &: $(LAYOUT)/$(FINISH_FROM).odb flow/finish.tcl $(ROUTE_COMMON)
 	$(call route_stage,finish,final)
 
 # Stream from the DEF with the kit's cell layouts; the macros have none
@@ -81,10 +102,18 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 
 # Sign-off groups that need only the routed layout
 signoff-route: $(LAYOUT)/final.def
-	signoff run $(CONFIG) --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff-route
+	signoff run $(CONFIG) --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff-route/$(GRADE)
 
 # Hold buffers by the pins they pad, on a stage's database (HOLD_STAGE=5_cts and so on)
 HOLD_STAGE ?= final
 hold_buffers:
 	$(call layout_run,$(PNR),flow/hold_buffers.tcl,hold_buffers_$(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE))
 	@grep '^hold_buffers: ' $(LAYOUT_LOGS)/hold_buffers_$(HOLD_STAGE).log
+
+# Worst setup path of each class at SS on a stage's database, such as
+# make GRADE=kvb9600 paths PATHS_STAGE=5_cts
+PATHS_STAGE ?= 4_place_detail
+PATHS_SDC ?= constraints/kvb.sdc
+paths: flow/path_classes.tcl
+	$(call layout_run,$(PNR),flow/path_classes.tcl,paths_$(PATHS_STAGE),PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=$(PATHS_SDC))
+	@grep '^paths:' $(LAYOUT_LOGS)/paths_$(PATHS_STAGE).log

@@ -9,7 +9,9 @@
 source flow/settings.tcl
 set_thread_count $threads
 set step [setting_from_env ROUTE_STEP cts]
-set stage_input [dict get {cts 4_place_detail global 5_cts detail 6_global_route eco 7_detail_route eco_route 11_eco_patch finish 12_eco_route} $step]
+set stage_inputs [dict create cts 4_place_detail global [setting_from_env GLOBAL_ROUTE_FROM 5_cts] detail 6_global_route \
+  eco 7_detail_route eco_route 11_eco_patch finish [setting_from_env FINISH_FROM 12_eco_route]]
+set stage_input [dict get $stage_inputs $step]
 set stage_output [dict get {cts 5_cts global 6_global_route detail 7_detail_route eco 8_eco eco_route 12_eco_route finish final} $step]
 
 # Timing in both modes at the slow and fast corners. The functional scenes

@@ -175,7 +175,7 @@ check_pin_order_mutants: $(VIEWS_FROM)/final.def flow/pin_order.py $(PIN_ORDER)
 # sign-off run of that layout and the project's own checks. HANDOFF_RUN names
 # the run in the index and in the figures that the integration notes take.
 HANDOFF ?= $(SYNTH_OUT)/handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(GRADE)
 HANDOFF_RUN ?=
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)

@@ -10,12 +10,12 @@ gds = "build/kvb/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kvb.sdc"]
-vars = { KVB_MODE = "func" }
+vars = { KVB_MODE = "func", KVB_GRADE = "kvb" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kvb.sdc"]
-vars = { KVB_MODE = "shift" }
+vars = { KVB_MODE = "shift", KVB_GRADE = "kvb" }
 
 # SRAM macros, with our own behavioural models
 [[macro]]
