@@ -2,19 +2,23 @@
 # Included by the top Makefile after tools/tools.mk. Each check prints one
 # summary line, "CHECK name figures PASS|FAIL", and keeps its log in build/checks.
 
-CHECKS_OUT := $(BUILD)/checks
+CHECKS_OUT := $(BUILD)/checks/$(GRADE)
 CHECK_TIMEOUT ?= 3600
 
 # Inputs from the layout
-# The final layout is an ECO of release 1.1, so its placement is the release's
-PLACED_DEF ?= $(ECO_START)/4_place_detail.def
 FINAL_NETLIST ?= $(SYNTH_OUT)/final.v
-# The release's chains, with the functional ECO's new flop in its place
-SCAN_CHAINS ?= $(SYNTH_OUT)/11_eco_patch_scan_chains.txt
 FINAL_SPEF ?=
+ifeq ($(GRADE),kvb)
+# The final layout of kvb is an ECO of release 1.1, so its placement is the release's, and its chains are
+# the release's with the functional ECO's new flop in its place
+PLACED_DEF ?= $(ECO_START)/4_place_detail.def
+SCAN_CHAINS ?= $(SYNTH_OUT)/11_eco_patch_scan_chains.txt
+else
+PLACED_DEF ?= $(SYNTH_OUT)/4_place_detail.def
+SCAN_CHAINS ?= $(SYNTH_OUT)/5_cts_scan_chains.txt
+endif
 
-# Spare cells that the layout must keep, as flow/spares.py wrote them
-SPARES_LIST := flow/spares.csv
+# Spare cells that the layout must keep, as flow/spares.py wrote them (flow/route.mk)
 
 # Targets of the specification
 SLVT_LIMIT_PCT := 35
@@ -28,7 +32,8 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCKS="$(CHECK_CLOCKS)"
 .PHONY: checks checks-rtl checks-layout checks-netlist checks-cases \
   check-reset-rtl check-reset-netlist check-scan check-rules check-slvt check-utilization check-skew \
   check-rule-clock-layers check-rule-padding check-rule-reserved-tracks check-spares \
-  case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares
+  case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares \
+  check-return-spacing case-return-spacing
 
 # $(call run_check,NAME,COMMAND) runs COMMAND with its log in build/checks/NAME.log and prints
 # its summary line. A run that ends in error, runs out of time or prints no summary fails.
@@ -56,7 +61,7 @@ fi
 endef
 
 checks: checks-rtl checks-layout checks-netlist
-checks-rtl: check-reset-rtl
+checks-rtl: check-reset-rtl check-return-spacing
 checks-layout: check-rules check-slvt check-utilization check-skew check-spares
 checks-netlist: check-reset-netlist check-scan
 
@@ -128,10 +133,20 @@ check-skew-%:
 	$(call run_check,clock_skew_$*,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$* \
 	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CHECKS_OUT)/clock_skew_$*.tsv $(call openroad_script,checks/clock_skew.tcl))
 
+# Spacing of score returns for one state row
+# $(call return_spacing,LOGS,RUNS,OPTIONS) runs the bench runs of the design file, or those given as
+# --run PLUSARGS in RUNS, with the monitor bound into kvb_softmax. OPTIONS go before the monitor.
+RETURN_SPACING_MONITOR := checks/return_spacing.sv
+return_spacing = python3 checks/return_spacing.py --design $(DESIGN_FILE) --period $(FIRST_PERIOD) --logs $(1) $(2) \
+  -- $(call bench_run,$(3) $(RETURN_SPACING_MONITOR))
+
+check-return-spacing:
+	$(call run_check,return_spacing,$(call return_spacing,$(CHECKS_OUT)/return_spacing))
+
 # Bad inputs: every check must fail on its own, made here from the project's files
 CASES_OUT := $(CHECKS_OUT)/cases
 
-checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares
+checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares case-return-spacing
 
 # A copy of the RTL in which axi_arvalid loses its reset
 case-reset: $(CHECKS_OUT)/cells/cells.stamp
@@ -237,6 +252,13 @@ case-spares:
 	  || { tail -n 20 $(CASES_OUT)/spares/case.log; exit 1; }
 	$(call expect_failure,spares,env $(CHECK_ENV) CHECK_DEF=$(CASES_OUT)/spares/spares_bad.def CHECK_SPARES_LIST=$(SPARES_LIST) \
 	  $(call openroad_script,checks/spares.tcl),missing=1 master=1 moved=1 unfixed=1 outputs=1 inputs=1 clock=1 FAIL)
+
+# The workload run judged against a minimum spacing above the one that it keeps
+RETURN_SPACING_CASE_MINIMUM := 200
+
+case-return-spacing:
+	$(call expect_failure,return_spacing,$(call return_spacing,$(CASES_OUT)/return_spacing,--run +test=workload,\
+	  -D RETURN_SPACING_MINIMUM=$(RETURN_SPACING_CASE_MINIMUM)),minimum=$(RETURN_SPACING_CASE_MINIMUM) below=[1-9])
 
 clean::
 	rm -rf $(CHECKS_OUT)
