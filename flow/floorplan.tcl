@@ -211,6 +211,20 @@ foreach cap $read_field_caps {
           $density $cap_x [expr {$cap_x + $width}] $y [expr {$y + $height}] $row $half]
 }
 
+# Density caps across the seams named in seam_caps, from the read field of
+# the lower bank, which is turned, to that of the upper bank, which is
+# mirrored, with the halo gap between them
+foreach cap $seam_caps {
+  lassign $cap lower upper half density width height
+  set x [expr {$half eq "low" ? $west_column_x : $east_column_x}]
+  set from_y [expr {[dict get $half_rows $lower] + $bank_height - $height}]
+  set to_y [expr {[dict get $half_rows $upper] + $height}]
+  set cap_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane}]
+  create_blockage -region [list $cap_x $from_y [expr {$cap_x + $width}] $to_y] -max_density $density
+  puts [format "floorplan: density at most %d%% from %.3f to %.3f um, from %.3f to %.3f um, across the seam of %s and %s %s" \
+          $density $cap_x [expr {$cap_x + $width}] $from_y $to_y $lower $upper $half]
+}
+
 # Lanes widened beside the banks named in bus_lanes, past the outer edge of
 # the pin lane
 foreach bus_lane $bus_lanes {
@@ -221,6 +235,22 @@ foreach bus_lane $bus_lanes {
   create_blockage -region [list $lane_x [expr {$low_y + $from}] [expr {$lane_x + $width}] [expr {$low_y + $bank_height}]]
   puts [format "floorplan: lane widened from %.3f to %.3f um, from %.3f to %.3f um, beside %s %s" \
           $lane_x [expr {$lane_x + $width}] [expr {$low_y + $from}] [expr {$low_y + $bank_height}] $row $half]
+}
+
+# Density caps past the widened lanes named in lane_caps, over the same height
+foreach lane_cap $lane_caps {
+  lassign $lane_cap row half density width
+  set lane [lsearch -inline -index 0 [lsearch -all -inline -index 1 $bus_lanes $half] $row]
+  if {$lane eq ""} {
+    error "floorplan: lane_caps names $row $half, which bus_lanes does not widen"
+  }
+  set x [expr {$half eq "low" ? $west_column_x : $east_column_x}]
+  set cap_x [expr {$x + $bank_width + $macro_halo + 4 * $site_width + $pin_lane + [lindex $lane 2]}]
+  set low_y [dict get $half_rows $row]
+  set from_y [expr {$low_y + [lindex $lane 3]}]
+  create_blockage -region [list $cap_x $from_y [expr {$cap_x + $width}] [expr {$low_y + $bank_height}]] -max_density $density
+  puts [format "floorplan: density at most %d%% from %.3f to %.3f um, from %.3f to %.3f um, past the widened lane of %s %s" \
+          $density $cap_x [expr {$cap_x + $width}] $from_y [expr {$low_y + $bank_height}] $row $half]
 }
 
 # Taps, with rows cut a halo away from the macros

@@ -9,6 +9,7 @@ proc setting_from_env {name default} {
 
 # Design and files
 set design kvb
+set grade [setting_from_env KVB_GRADE kvb]
 set results_dir [setting_from_env RESULTS_DIR build/kvb]
 set netlist [setting_from_env NETLIST $results_dir/synth.v]
 set sdc_file [setting_from_env SDC_FILE $results_dir/synth.sdc]
@@ -130,6 +131,11 @@ set read_field_caps {{K1 low 40 8.0 12.4}}
 # field (12.4 um above the bank's lower edge) to the bank's top (run record
 # Global-route overflow).
 set bus_lanes {{V1 low 3.0 12.4}}
+# Density caps past a widened lane, as {row half percent width_um}
+set lane_caps {}
+# Density caps across the seam of two read fields that face each other, as
+# {lower_row upper_row half percent width_um field_height_um}
+set seam_caps {}
 set half_channel 10.0
 set south_band 4.0
 set north_band_min 20.0
@@ -189,3 +195,17 @@ set routability_target 0.8
 set setup_uncertainty 0.030
 set hold_uncertainty 0.008
 set derate 0.05
+
+# Speed grade kvb9600
+# The first global route at 0.833 ns had two congested routing cells in the
+# west column channel (run record kvb9600 closure). Past the widened lane
+# beside the west lower V bank, that bank's read bus runs north beside the
+# write registers of its own bank and their hold buffers. The pair-select
+# cells of the west K pair, pushed out of the capped band at the upper bank's
+# read field, bunched just below its edge, in front of the lower bank's read
+# field. The caps spread both groups.
+if {$grade eq "kvb9600"} {
+  set read_field_caps {}
+  set seam_caps {{K0 K1 low 40 8.0 12.4} {V1 V0 high 40 8.0 12.4}}
+  set lane_caps {{V1 low 50 6.0}}
+}
