@@ -52,7 +52,7 @@ FINAL_DEF ?= $(SYNTH_OUT)/final.def
 FINAL_GDS ?= $(SYNTH_OUT)/final.gds
 
 .PHONY: synth bench lint equiv equiv-placed case-equiv-placed equiv-placed-case signoff-landing signoff-ci \
-  early-placed model-test ci signoff model clean FORCE
+  early-placed model-test ci signoff signoff-grade model clean FORCE
 
 # Content stamps
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' content, the settings or the
@@ -153,7 +153,10 @@ lint:
 	$(LINT_RUN) > $(BUILD)/lint/lint.log 2>&1 || { cat $(BUILD)/lint/lint.log; exit 1; }
 
 # Sign-off checks of every landing, and the early check of the constraints; both run, and either fails it
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# Coverage and mutants judge the RTL and bench, which both grades share, so they run once, with kvb
+CI_CHECKS_kvb := lock,design,bench,coverage,mutants
+CI_CHECKS_kvb9600 := lock,design,bench
+CI_CHECKS ?= $(CI_CHECKS_$(GRADE))
 SIGNOFF_JOBS ?= 8
 
 signoff-landing:
@@ -174,42 +177,60 @@ model-test:
 	python3 -m unittest model.test_kvb_softmax model.test_kvb_model
 
 # Continuous integration
-# Every step runs even after one has failed, with its output kept in $(CI_LOGS). The steps on the placed design
-# take the layout as it is (make -o), so that a layout that failed is not built again by each of them.
+# Every step runs even after one has failed, with its output kept in $(CI_LOGS). A step written GRADE/TARGET runs
+# for that grade, the others for kvb. The steps on the placed design take the layout as it is (make -o), so that
+# a layout that failed is not built again by each of them.
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := model-test lint check-reset-rtl signoff-landing detail_place
-CI_PLACED_STEPS := equiv-placed early-placed check_floorplan
-LAYOUT_KEPT := -o $(SYNTH_OUT)/1_floorplan.odb -o $(PLACED).odb
+CI_STEPS := model-test lint check-reset-rtl signoff-landing detail_place kvb9600/signoff-landing kvb9600/detail_place
+CI_PLACED_STEPS := equiv-placed early-placed check_floorplan kvb9600/equiv-placed kvb9600/early-placed kvb9600/check_floorplan
+layout_kept = -o $(BUILD)/$(1)/1_floorplan.odb -o $(BUILD)/$(1)/4_place_detail.odb
 
 ci:
 	@mkdir -p $(CI_LOGS)
 	@set -o pipefail; passed=0; failed=0; results=; \
 	for step in $(CI_STEPS) $(CI_PLACED_STEPS); do \
-	  options=; \
-	  case " $(CI_PLACED_STEPS) " in *" $$step "*) options="$(LAYOUT_KEPT)";; esac; \
+	  grade=kvb; target=$$step; \
+	  case $$step in */*) grade=$${step%%/*}; target=$${step#*/};; esac; \
+	  options="GRADE=$$grade"; \
+	  case " $(CI_PLACED_STEPS) " in *" $$step "*) options="$$options $(call layout_kept,$$grade)";; esac; \
 	  echo "==== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$options $$step < /dev/null 2>&1 | tee $(CI_LOGS)/$$step.log; then \
+	  if $(MAKE) --no-print-directory $$options $$target < /dev/null 2>&1 | tee $(CI_LOGS)/$$(echo $$step | tr / -).log; then \
 	    result=PASS; passed=$$((passed + 1)); \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	  fi; \
-	  results="$$results$$(printf '%-4s %-16s %5d s' $$result $$step $$(( $$(date +%s) - start )))\n"; \
+	  results="$$results$$(printf '%-4s %-26s %5d s' $$result $$step $$(( $$(date +%s) - start )))\n"; \
 	done; \
 	echo "==== summary"; \
 	printf "$$results"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Whole sign-off, on the layout that flow/flow.mk builds
-# The command's verdict and the project's own checks are both kept when either fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off of both grades, each on the layout that the flow builds for it
+# The two layouts are built side by side, and the two runs of the sign-off command take turns, since one run
+# takes most of the machine's memory. The command's verdict and the project's own checks are both kept when
+# either fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+GRADE_OWN_CHECKS_kvb := check_final_def
+GRADE_OWN_CHECKS_kvb9600 :=
+
+signoff:
+	@$(MAKE) --no-print-directory -j 2 $(addsuffix /signoff-grade,$(GRADES))
+
+signoff-grade: $(SYNTH_OUT)/synth.v $(FINAL_DEF) $(FINAL_GDS)
 	@failed=0; \
-	signoff run $(CONFIG) -j 6 $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory -k checks check_pin_order check_exceptions || failed=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j 6 $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory -k checks check_pin_order check_exceptions $(GRADE_OWN_CHECKS_$(GRADE)) || failed=1; \
 	exit $$failed
+
+# Any target for one grade, as GRADE/TARGET: make kvb9600/detail_place
+define grade_target
+$(1)/%: FORCE
+	@$$(MAKE) --no-print-directory GRADE=$(1) $$*
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_target,$(grade))))
 
 # The protocol models come with model/model.mk
 ifeq ($(wildcard model/model.mk),)
@@ -218,7 +239,7 @@ model:
 endif
 
 clean::
-	rm -rf $(SYNTH_OUT) $(LOGS) $(BUILD)/bench $(BUILD)/lint $(BUILD)/equiv $(BUILD)/equiv-case $(BUILD)/signoff-ci \
-	  $(BUILD)/signoff-early $(BUILD)/signoff/$(TOP) $(CI_LOGS)
+	rm -rf $(SYNTH_OUT) $(LOGS) $(BUILD)/bench/$(GRADE) $(BUILD)/lint $(EQUIV_ROOT) $(EQUIV_CASE) \
+	  $(BUILD)/signoff-ci/$(GRADE) $(BUILD)/signoff-early/$(GRADE) $(BUILD)/signoff/$(GRADE) $(CI_LOGS)
 
 FORCE:

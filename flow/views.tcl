@@ -127,7 +127,7 @@ if {$step eq "lef"} {
   read_liberty [setting_from_env VIEW_LIBERTY ""]
   read_verilog [setting_from_env VIEW_WRAPPER ""]
   link_design ${design}_wrapper
-  create_clock -name clk -period 937 [get_ports clk]
+  create_clock -name clk -period [dict get {kvb 937 kvb9600 833} $grade] [get_ports clk]
   set_propagated_clock [all_clocks]
   set_output_delay 0 -clock clk [get_ports -filter "direction == output" k_*]
   write_arrivals [setting_from_env VIEW_ARRIVALS ""]
