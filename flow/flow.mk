@@ -46,12 +46,14 @@ $(LAYOUT)/4_place_detail.odb: $(LAYOUT)/3_scan.odb $(SYNTH_OUT)/synth.sdc flow/p
 $(LAYOUT)/4_place_detail.png: $(LAYOUT)/4_place_detail.odb flow/picture.tcl
 	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,picture,QT_QPA_PLATFORM=offscreen)
 
-# Small pictures for the README, committed with these rules as their generator
+# Small pictures for the README, committed with these rules as their generator,
+# with the grade in the name for grades other than kvb
+DOC_PICTURE_SUFFIX := $(if $(filter kvb,$(GRADE)),,_$(GRADE))
 doc_picture: $(LAYOUT)/4_place_detail.odb flow/picture.tcl
-	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture,QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 PICTURE_FILE=doc/layout_placed.png)
+	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture,QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.2 PICTURE_FILE=doc/layout_placed$(DOC_PICTURE_SUFFIX).png)
 
 doc_picture_routed: $(LAYOUT)/final.def flow/picture.tcl
-	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture_routed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=doc/layout_routed.png)
+	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture_routed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=doc/layout_routed$(DOC_PICTURE_SUFFIX).png)
 
 # Cell density by region of the placed design, and after global route with
 # the congested routing cells of each region
