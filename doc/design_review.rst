@@ -320,3 +320,117 @@ and the testbench were changed with it, and the run named below shows it.
        fails with 109 errors, among them ``b`` = 1 and ``l'`` = ``s`` for
        the NaN rows of the first page). The model self-tests replay the
        case, and fail on the model of release 1.1.
+
+Speed grade 9600
+----------------
+
+The grade ``kvb9600`` runs ``clk`` at 0.833 ns (1.2 GHz, LPDDR5X at
+9,600 MT/s over eight) from the RTL, pins and outline of ``kvb``. Its plan was
+reviewed by a reading of the requirements, the plan, and the records and
+sources of the released design. The five cases below held for the plan. The
+specification settles each of them once for both grades, and none needed a
+change to the RTL. Figures that belong to the sign-off of ``kvb9600`` are
+left to run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst), which is still to
+come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The handshake outputs (``axi_arvalid``, ``axi_rready``,
+       ``desc_ready``, ``score_ready``, ``k_valid``, ``v_valid``,
+       ``rescale_valid``, and ``apb_ready`` in ``pclk``) are ANDed with the
+       raw reset pin. The constraints gave ``rst_n`` an input delay of 0
+       against the mean clock arrival, which is the tree latency of a
+       reference register (about 0.28 ns at SS), and bounded it to those
+       outputs by one period less the output delay. The timer charged the
+       tree latency at launch and credited none at capture, so the bound was
+       about 0.28 ns tighter than a port budget. At 0.833 ns the path
+       ``rst_n`` to ``rescale_valid`` missed by 251.4 ps after the first
+       clock tree of ``kvb9600``.
+     - serious
+     - The reset pins are asynchronous, so their input delay counts from the
+       clock's edge at its source with no tree latency. The reset asserts
+       against the peer's clock edge, which comes through the chip's tree as
+       ours does, so the tree latency is charged to neither end. The bound is
+       one period from the pin less the port's output budget and the 30 ps
+       setup uncertainty (T - 420 - 30 ps for ``axi_rready``), the same as a
+       port budget. Hold from the reset pins into these outputs is false, as
+       into the synchronizers (Rundu-KVB specification, section Timing
+       exceptions). No pin moved, and the clock tree's insertion delay was
+       not needed.
+     - ``make GRADE=kvb9600 paths``: -251.4 ps with the old constraints on
+       the first clock tree (``PATHS_STAGE=5_cts``), and with the new ones
+       +65.6 ps at the first placement (ideal clocks, ``rst_n`` to
+       ``axi_rready``) and +50.8 ps after the first clock tree (``rst_n`` to
+       ``rescale_valid``). On the released layout of ``kvb``, ``rst_n`` to
+       ``axi_rready`` went from +23.6 ps to +301.3 ps (SS, extracted
+       parasitics, timed in the layout tool), and its synthesis netlist and
+       final DEF are unchanged (checksum 7adbd010fa1c). Sign-off timing of
+       ``kvb9600``: run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+   * - G2
+     - A register stage between the grant and the banks, added to gain time
+       at 0.833 ns, would delay reads but not writes. A fill write granted
+       in the next cycle could then reach a single-port bank in the same
+       cycle as the delayed read.
+     - serious
+     - The read latency stays five cycles in both grades and no stage goes
+       between the grant and the banks. The RTL met 0.833 ns without one,
+       with +25.9 ps at SS in the placement of ``kvb9600`` (ideal clocks)
+       and +28.1 ps after its clock tree.
+     - The RTL assertions on the read latency and on one access per bank
+       (``k_latency``, ``v_latency``, ``k_no_early_beat``,
+       ``v_no_early_beat`` and ``one_access_per_bank`` in ``kvb_xbar``),
+       which are checked in every bench run of either grade (``make bench``,
+       ``make GRADE=kvb9600 bench`` and the sign-off bench check). The
+       eleven runs pass at 0.937 ns and at 0.833 ns in
+       ``make check-return-spacing`` of each grade. The sign-off bench
+       check of ``kvb9600``: run kvb9600-signoff-1
+       (runs/kvb9600-signoff-1.rst).
+   * - G3
+     - The softmax reads a state row at stage 1 and writes it back at stage
+       14. With ``LATENCY`` at 17, one-tile pages with score latencies of 28
+       and then 12 bring a row's next read into the cycle of its
+       write-back, so the read takes the old state.
+     - moderate
+     - At most two stages may be added between the state read and its
+       write-back (``LATENCY`` at most 16). ``kvb9600`` needed none, and
+       ``LATENCY`` is 14 in both grades.
+     - The RTL assertion of ``kvb_softmax`` on the read and the write-back
+       of one row, and ``make check-return-spacing``: the closest two
+       returns for one row are 55 cycles apart on ``kvb`` and 49 on
+       ``kvb9600`` (``test=backpressure +seed=3``), and no closer than 16
+       returns on either. ``make case-return-spacing`` fails as it must.
+       No bench run brings two returns for one row within 16 cycles, so the
+       margin between the write-back at stage 14 and a read 16 cycles later
+       is not exercised. The bench is locked and was not changed for the
+       grade, and this stays a known weakness.
+   * - G4
+     - A sixth read stage would take a beat past the testbench's bound of
+       ten cycles from its R beat to the port. The RTL already reaches ten
+       when a fill write waits a cycle at the banks.
+     - moderate
+     - As for G2, the read latency stays five cycles in both grades.
+     - The locked bench passes unchanged on both grades. The eleven runs
+       pass at 0.937 ns and at 0.833 ns in ``make check-return-spacing`` of
+       each grade. The sign-off bench check of ``kvb9600``: run
+       kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+   * - G5
+     - An edit for ``kvb9600`` in a shared file can change how synthesis
+       builds a cone that the functional ECO of ``kvb`` patches. The final
+       DEF of ``kvb`` would then change while every proof still passes.
+     - minor
+     - The build of ``kvb`` compares its final DEF with the checksum of
+       release 1.2 (7adbd010fa1c) and stops on a difference
+       (``make check_final_def``, run by ``make route`` and by the sign-off
+       of ``kvb``). A justified change commits the new checksum with its
+       reason.
+     - ``make case_final_def`` fails the check on a copy of the final DEF
+       with one cell moved by one site. The final DEF of ``kvb`` after the
+       constraint change of G1 has release 1.2's checksum.

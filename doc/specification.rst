@@ -12,7 +12,8 @@ rescale factors to the value engine and then streams the V rows of the page.
 The chip has eight attention cores and one buffer in each.
 
 The block is one flat level on ASAP7, closed at 1.067 GHz, with about 50,000
-cells and ten SRAM macros. Everything seen at the ports and registers is
+cells and ten SRAM macros. A second speed grade, ``kvb9600``, runs the same RTL
+at 1.2 GHz in the same outline (section Speed grades). Everything seen at the ports and registers is
 specified in the interface document (Rundu-KVB interface), which is binding.
 This document explains how the block meets it and derives the sizes and
 margins that the implementation works to.
@@ -436,7 +437,7 @@ Clocks, resets and modes
      - period in ``shift``
      - used by
    * - ``clk``
-     - 0.937 ns (1.067 GHz)
+     - 0.937 ns (1.067 GHz), 0.833 ns (1.2 GHz) in ``kvb9600``
      - 10 ns
      - everything but the APB slave
    * - ``pclk``
@@ -457,7 +458,7 @@ state follows the synchronized reset, two or three edges after the pin. The
 handshake outputs of each domain are also ANDed with that domain's raw reset
 pin, so that no port offers or accepts a transfer from the cycle in which its
 reset asserts. That path from the pin is bounded by a maximum delay in the
-constraints.
+constraints (section Timing exceptions, Reset bounds).
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -623,20 +624,30 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - 1
      - 1
      - The presetn pin has no hold relation to pclk.
-   * - ``set_max_delay -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}] $clk_period``
+   * - ``set_max_delay -from [get_ports rst_n] -to $core_handshake_outputs $clk_period``
      - setup
      - 7
      - 7
-     - Handshake outputs gated by the raw resets Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the logic behind it is in reset. The bound is one clock period and includes the port's output budget, so a reset that asserts a full cycle before an edge is seen by the peer at that edge.
+     - Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the logic behind it is in reset. The reset asserts against the peer's clock edge, and the peer's clock arrives through the chip's tree as ours does, so the tree latency is charged to neither end. The bound is one period from the pin, less the port's output budget and the setup uncertainty, which the output delay and the clock bring in. A reset that asserts a full cycle before an edge is then seen by the peer at that edge.
+   * - ``set_false_path -hold -from [get_ports rst_n] -to $core_handshake_outputs``
+     - hold
+     - 7
+     - 7
+     - The reset asserts asynchronously to the peer, so the path has no hold relation.
    * - ``set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period``
      - setup
      - 1
      - 1
      - As above for the APB slave in pclk.
+   * - ``set_false_path -hold -from [get_ports presetn] -to [get_ports apb_ready]``
+     - hold
+     - 1
+     - 1
+     - No hold relation from presetn either.
    * - path exceptions, summed
      -
-     - 223
-     - 44,346
+     - 231
+     - 44,354
      - Each endpoint once for every exception other than a case analysis that covers it.
    * - any exception
      -
@@ -648,6 +659,7 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - 47,143
      - 69,188
      - Endpoints with a setup or hold slack in the mode.
+
 
 Sign-off's exceptions check reports ``excepted_endpoints`` as the sum of the
 "path exceptions, summed" row over both modes. An endpoint counts there once
@@ -730,13 +742,29 @@ Paths behind the exceptions
      - The reset scheme as above. Every bench run checks that ``apb_ready``
        is low while ``presetn`` is low, and ``test=apb_reset`` pulses
        ``presetn`` while the core streams.
+   * - ``rst_n`` into ``$core_handshake_outputs``, ``presetn`` into
+       ``apb_ready``
+     - the seven ``clk`` handshake outputs and ``apb_ready``, each through
+       the AND with its raw reset pin
+     - The pin asserts asynchronously, against the peer's edge, and holds the
+       output low until the synchronized reset has taken over. Its release
+       reaches no output, because the synchronized reset keeps every valid
+       and ready low for two or three edges after it. The bound of one
+       period is a setup check from the pin (section Reset bounds), and hold
+       has no edge to be held against.
+     - Every bench run checks that no handshake output is high while its
+       reset pin is low or in the two edges after it rises, and
+       ``test=core_reset``, ``test=apb_reset`` and ``test=review`` pulse the
+       resets in mid-traffic.
 
-Two of the hold false paths lie inside one clock, those of the reset pins into
-``u_reset_sync`` and ``u_apb.u_presetn_sync``. Their proof is the reset
-scheme that the crossings check finds in the netlist. No bench assertion
-covers them, because a simulation cannot show metastability. There is no
-multicycle path, and every other exception is between the clocks or in
-``shift`` only.
+Four of the hold false paths lie inside one clock: those of the reset pins
+into ``u_reset_sync`` and ``u_apb.u_presetn_sync``, and those of ``rst_n``
+into the ``clk`` handshake outputs and of ``presetn`` into ``apb_ready``. The
+proof of the first two is the reset scheme that the crossings check finds in
+the netlist, and no bench assertion covers them, because a simulation cannot
+show metastability. The last two are covered by the bench assertion on the
+handshake outputs around each reset. There is no multicycle path, and every
+other exception is between the clocks or in ``shift`` only.
 
 Narrowing
 ~~~~~~~~~
@@ -792,14 +820,47 @@ The handshake outputs (``axi_arvalid``, ``axi_rready``, ``desc_ready``,
 ``score_ready``, ``k_valid``, ``v_valid``, ``rescale_valid`` and
 ``apb_ready``) keep their maximum delay of one period from the reset pin. We
 tried leaving them to the ordinary checks once the reset bounds ended at the
-synchronizers, since that bound leaves out ``-ignore_clock_latency`` and is
-0.286 ns stricter than a port budget at SS. Slack passed that way, but
-sign-off's sdc check failed in the early run of ``make ci``: an asynchronous
-input must keep a bound on every path, and with none left on the outputs it
-judged the reset pins' input delay of 0 against the port budgets (``no
-[[timing.port]] gives input_ns`` in ``func``, under 4 ns in ``shift``). So the
-two bounds stay, and they hold the block's worst setup path, ``rst_n`` to
-``axi_rready``.
+synchronizers. Slack passed that way, but sign-off's sdc check failed in the
+early run of ``make ci``: an asynchronous input must keep a bound on every
+path, and with none left on the outputs it judged the reset pins' input delay
+of 0 against the port budgets (``no [[timing.port]] gives input_ns`` in
+``func``, under 4 ns in ``shift``). So the two bounds stay. How they count the
+clock is settled below.
+
+Reset bounds
+~~~~~~~~~~~~
+
+A reset pin is asynchronous, and a bound from it counts the same way in both
+speed grades:
+
+* The pin's input delay of 0 counts from the clock's edge at its source, with
+  no tree latency (``set_input_delay -clock clk 0``, and ``pclk`` for
+  ``presetn``), because the pin has no fixed relation to any register's clock.
+* Into the synchronizers the bound is one period of the faster clock from pin
+  to pin, with the latency left out at both ends (``-ignore_clock_latency``).
+* Into the handshake outputs the reset asserts against the peer's clock edge,
+  and the peer's clock arrives through the chip's tree as ours does. The tree
+  latency is therefore charged to neither end. The bound is one ``clk``
+  period from the pin, less the port's output budget and the 30 ps setup
+  uncertainty, which the output delay and the clock bring in. That is exactly
+  a port budget. For ``axi_rready`` it leaves 0.937 - 0.420 - 0.030 =
+  0.487 ns in ``kvb`` and 0.833 - 0.420 - 0.030 = 0.383 ns in ``kvb9600``. A
+  reset that asserts a full cycle before the peer's edge is then seen there.
+* Hold from a reset pin is false into the synchronizers and into the
+  handshake outputs, because the pin asserts asynchronously to both.
+
+Until release 1.2 the reset pins' input delay counted from the mean clock
+arrival at the registers (a reference register's tree latency), as the port
+budgets do. Into the handshake outputs the timer then charged that latency at
+launch and credited none at capture, since the bound's endpoint is a port,
+which made it about 0.28 ns stricter than a port budget at SS. That was not
+the reason of the bound. At 0.833 ns the path ``rst_n`` to ``rescale_valid``
+missed by 251.4 ps after the first clock tree of ``kvb9600`` in that count
+(runs/kvb9600-first-layout.rst). The latency alone took 0.28 of the 0.383 ns
+that a port budget leaves, and the pins are fixed. In the count above it
+has +50.8 ps there. On the layout of release 1.2 the change moves the path
+``rst_n`` to ``axi_rready`` from +23.6 ps to +301.3 ps at SS, and leaves the
+synthesis netlist and the final DEF of ``kvb`` as they were.
 
 Floorplan
 ---------
@@ -1254,6 +1315,76 @@ them. Every output comes straight from a register placed at its edge and every
 input goes straight into one. The exceptions are the handshake outputs, which
 also pass the AND with the raw reset pin, and a ready or valid input that
 feeds a little logic before its register.
+
+Speed grades
+------------
+
+LPDDR5X also runs at 9,600 MT/s. The core clock is the channel's rate over
+eight, so a buffer on such a channel runs ``clk`` at 1.2 GHz (0.833 ns). The
+block is offered in two grades from one RTL and one repository, both of the
+top module ``kvb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - layout
+     - design file and sign-off configuration
+   * - ``kvb``
+     - 0.937 ns (8,533 MT/s over 8)
+     - release 1.2, the functional ECO of release 1.1
+     - ``design.json``, ``signoff/kvb.toml``
+   * - ``kvb9600``
+     - 0.833 ns (9,600 MT/s over 8)
+     - its own, from the same floorplan with three density caps added
+     - ``designs/kvb9600.json``, ``signoff/kvb9600.toml``
+
+Everything seen at the ports is the same in both grades: the function, the
+register map, the ports and their committed pin order, the outline (die
+205.200 x 256.500 um), the ten macros and the bank map, ``CONTEXTS`` = 8, the
+modes, ``pclk`` at 100 MHz, ``shift`` at 100 MHz, every port budget in
+picoseconds, the uncertainties and derates, the three manufacturability
+rules, and every target of the previous section with the period of the grade.
+The read latency is exactly five cycles in both, so one testbench judges
+both, unchanged. The port budgets stay in picoseconds, so each port path has
+104 ps less inside the block at 0.833 ns. The crossing bounds and the reset
+bound into the handshake outputs are one ``clk`` period, so they tighten with
+it. The macros' power for IR scales with the clock: 4.5 mW for each 64 x 256,
+1.69 mW for the 64 x 64 and 1.13 mW for the 256 x 32.
+
+A build picks its grade with ``make GRADE=kvb9600`` (``kvb`` by default) and
+works in ``build/GRADE``. The constraints read the grade from ``KVB_GRADE``,
+which make and the sign-off configuration set, and take the period from it.
+The RTL has no grade of its own: the released RTL met 0.833 ns with the
+layout levers alone, so neither the read path nor the softmax pipeline
+changed (``LATENCY`` stays 14). Had it needed a stage, it could only have
+gone into the softmax, at most two between the state read and its write-back
+(``LATENCY`` at most 16), because a row's next return can come 16 cycles
+after the last. No stage may go between the grant and the banks, because
+reads and writes share the bank registers and the grant holds back a write
+only against a read granted in the same cycle.
+
+The levers for the 104 ps, in the order they were tried:
+
+#. Threshold voltage. Synthesis and repair may use SLVT cells wherever a path
+   needs them. Both grades are synthesized from the same libraries, and the
+   SLVT share of the final layout is measured by the own check.
+#. Layout. Placement and repair are timed at 0.833 ns on the floorplan of
+   ``kvb``. The first layout met setup after the clock tree, and its global
+   route had two congested routing cells in the west column channel. Three
+   density caps spread the pair-select cells across the seams of the facing
+   read fields (west K and east V) and the cells past the widened lane of the
+   west lower V bank (Floorplan, and runs/kvb9600-closure.rst).
+#. RTL, only where a placed path shows logic depth that the first two cannot
+   close. It was not needed.
+
+The layout of ``kvb`` stays that of release 1.2. An edit for ``kvb9600`` in a
+shared RTL file, constraint or script can change the synthesis of a cone
+that the functional ECO patches, and an equivalence proof would not notice.
+So the build of ``kvb`` compares its final DEF with release 1.2's checksum,
+7adbd010fa1c, and stops on a difference (``make check_final_def``). A change
+that moves it must commit the new checksum with its reason.
 
 Verification
 ------------

@@ -77,6 +77,25 @@ where the eleven runs took 2.8 s together against the limit of 40 s.
        ``CONFIG.VERSION`` = 2.
      - 0.15
 
+Speed grades
+------------
+
+The grades ``kvb`` and ``kvb9600`` share the RTL, so the same locked bench
+runs on both without a change. ``designs/kvb9600.json`` lists the same
+eleven runs as ``design.json``, and only the ``clk`` period differs. It is
+passed as ``+period_ns=0.937`` by ``make bench`` and as ``+period_ns=0.833``
+by ``make GRADE=kvb9600 bench``. The bench keeps ``pclk`` at 10 ns and times
+its reset pulses in nanoseconds, so a run lines up differently in ``clk``
+cycles at the two periods, while its checks and bounds are all counted in
+``clk`` cycles.
+
+The eleven runs passed at both periods in the return spacing check of each
+grade (below), which runs the bench with a monitor added. ``test=workload``
+printed ``FIGURE page_cycles`` 128.0 and ``test=slow_score`` 149.7 on both.
+Coverage and mutants judge the RTL and the bench, which the grades share, so
+the landing checks of CI run them with ``kvb`` only. The sign-off bench check of ``kvb9600`` is left
+to run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+
 Returns outside the contract
 ----------------------------
 
@@ -182,6 +201,56 @@ Offsets of one cycle either side of the planned release cover a design that
 is a cycle early or late. The run prints how far each first beat came from
 its R beat. On the RTL as it stands this is 10 cycles at the planned offset in
 both cases, at the bound.
+
+Spacing of returns for one row
+------------------------------
+
+The softmax reads a row's state at stage 1 and writes it back at stage 14
+(``LATENCY`` is 14 in both grades). Returns for one row are at least 16
+returns apart (Rundu-KVB interface, section Online-softmax update), and the
+pipeline takes at most one return a cycle, so the next read of a row comes
+16 cycles or more after the last one. That leaves room for two more stages
+before a read could meet the write-back of its row, and the RTL assertion
+in ``kvb_softmax`` fires if a row read at stage 1 is still in a later stage.
+
+``make check-return-spacing`` binds a monitor into ``kvb_softmax`` and runs
+the eleven runs with it. For each return it measures the distance to the
+last return for the same tile and row, in cycles and in returns. The check
+fails when a distance is below 16 in either measure, when a return has an
+unknown tile or row, or when a run fails. The figures below are from
+``make check-return-spacing`` and ``make GRADE=kvb9600 check-return-spacing``
+on the RTL of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - period (ns)
+     - returns
+     - closest in cycles
+     - closest in returns
+     - result
+   * - ``kvb``
+     - 0.937
+     - 17,464
+     - 55 (``test=backpressure +seed=3``)
+     - 16
+     - PASS
+   * - ``kvb9600``
+     - 0.833
+     - 17,464
+     - 49 (``test=backpressure +seed=3``)
+     - 16
+     - PASS
+
+``make case-return-spacing`` judges ``test=workload`` against a minimum of
+200 and fails as it must, with 4,032 of its 4,096 returns below it.
+
+The bench brings returns for one row as close as the interface allows when
+counted in returns, but no closer than 49 cycles. No run brings two returns
+for one row within 16 cycles, so the margin between the write-back at stage
+14 and a read 16 cycles later is not exercised by the bench. The bench is
+locked and was not changed for the grade, and this stays a known weakness.
 
 Coverage
 --------
@@ -306,7 +375,8 @@ The numbers below are those of the ``VERSION`` 2 run, which match signoff-2.
        same row at the next rising edge could see that, which needs two
        returns for one row 13 cycles apart. Returns for one row are at least
        16 returns apart (Rundu-KVB interface, section Online-softmax
-       update).
+       update), and in the bench no two are closer than 49 cycles (section
+       Spacing of returns for one row above).
    * - 98 (95 before signoff-2)
      - ``update_context == send_context`` stuck at 1 (``kvb_return``, line
        167)
@@ -356,3 +426,9 @@ Not run here
 Only the bench, coverage and mutant checks of the sign-off command were run
 for this bench and for the ``VERSION`` 2 run. The gate-level simulations and
 the other checks were not.
+
+For ``kvb9600`` the eleven runs named here were made at 0.833 ns inside the
+return spacing check. Its sign-off bench check and gate-level simulations
+belong to run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst). The return
+spacing monitor is bound inside ``kvb_softmax``, so it is a check of its own
+and not part of the locked bench.
