@@ -118,3 +118,48 @@ release 1.2.
      -
      - 0
      - 24,825
+
+Utilization at placement
+------------------------
+
+The project's utilization check (``make GRADE=kvb9600 check-utilization``)
+holds the logic cells and macros of the placed design to within 1 point of
+the 46% at which the floorplan sized the core. The floorplan of ``kvb9600``
+is at 46.03%, and its placement at 47.04%, 0.04 points over the band. At
+0.937 ns the same RTL placed at 47.00%. Timing-driven placement at 0.833 ns
+buffers harder: 4,386 repair buffers against 4,314 in the placement of
+release 1.1, about 19 um2 more. We tried three settings, each from the
+floorplan of candidate C to global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - placement
+     - utilization at placement
+     - congested cells at global route
+     - setup WNS at SS at global route (ps)
+   * - C
+     - timing-driven placement keeps its own repair (as in ``kvb``)
+     - 47.04%
+     - 0
+     - +24.4
+   * - D
+     - placement keeps none of its repair, which the tree stage then does
+     - 46.60%
+     - 1, in the east strip at (171.0, 101.5) um, among the context
+       rescale buffers' clock gates
+     - +21.4
+   * - E
+     - placement keeps only its second repair pass
+     - 47.02%
+     - 1
+     - +26.7
+
+D brings the placed utilization into the band, but its repair buffers are
+then added at the tree stage, after the routability pass of placement has
+spread the cells, and the east strip K region, already the densest, rose
+from 47.5% to 50.6%. No setting met both targets, so the layout is C, and
+the miss stands in signoff/pending with its figure. The target of the
+specification, 46% at the start, is met at the floorplan (46.03%), and the
+die is ``kvb``'s.
