@@ -71,7 +71,7 @@ $(LAYOUT)/5_cts.odb: $(LAYOUT)/4_place_detail.odb flow/cts.tcl flow/scan.tcl $(R
 # Spare cells of kvb9600: clusters in the free sites of its placement with the clock tree, every other
 # cell kept where it is
 $(LAYOUT)/spares.csv: $(LAYOUT)/5_cts.odb flow/spares.py
-	$(PYTHON_EXE) flow/spares.py --def $(LAYOUT)/5_cts.def --out $@ --source "the clock tree stage of $(GRADE)" \
+	$(PYTHON_EXE) flow/spares.py --def $(LAYOUT)/5_cts.def --out $@ --source "$(GRADE) after the clock tree" \
 	  > $(LAYOUT_LOGS)/spares_list.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/spares_list.log; exit 1; }
 	@tail -n 3 $(LAYOUT_LOGS)/spares_list.log
 
