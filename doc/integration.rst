@@ -16,7 +16,8 @@ figures here are those of run signoff-8, the functional ECO of release
 the reports of the run that it is given, so that they can be compared with
 these notes (see Deliverables below). For run signoff-8 it printed these
 figures, the same as for run signoff-6 of release 1.1 but for the length of
-scan chain 2.
+scan chain 2. The section Speed grade kvb9600 gives the figures of the second
+grade, from its own layout and run.
 
 Changes since release 1.1
 -------------------------
@@ -243,11 +244,12 @@ and the block keeps to the rest. The outside driver is a
 
 The scan ports are timed against both clocks because the layout picks which
 chain holds the ``pclk`` flops. In ``func`` they are held constant by
-``scan_en`` = 0. ``rst_n`` and ``presetn`` have an input delay of 0 against
-their own clock, and in place of a setup check every path from them is
-bounded: into the reset synchronizers to one ``clk`` period (0.937 ns), and
-to the handshake outputs to one period of their clock, output budget
-included.
+``scan_en`` = 0. ``rst_n`` and ``presetn`` are asynchronous and have an input
+delay of 0 against the edge of their own clock at its source, with no tree
+latency. In place of a setup check every path from them is bounded: into the
+reset synchronizers to one ``clk`` period, and to the handshake outputs to one
+period of their clock less the output budget and the 30 ps uncertainty, the
+same as a port budget (Rundu-KVB specification, section Reset bounds).
 
 Every minimum delay is 0, and hold is met at SS and FF with 8 ps of
 uncertainty. Every output comes straight from a register placed at its edge
@@ -289,9 +291,13 @@ value engines with ``rst_n``, since it is the ARESETn of the AXI interface.
      - The core, its registers and all AXI and stream traffic.
 
 The handshake outputs follow the reset pin through logic, not through a
-register. That path is bounded in the block to one ``clk`` period including
-the output budget (one ``pclk`` period for ``apb_ready``), so that a reset
-asserted a full cycle before an edge is seen by the peer at that edge. The
+register. That path is bounded in the block to one ``clk`` period less the
+output budget and the setup uncertainty (one ``pclk`` period for
+``apb_ready``), so that a reset asserted a full cycle before the peer's edge
+is seen by the peer at that edge. The bound charges the tree latency to
+neither end, because the peer's clock reaches it through the chip's tree as
+ours does. The chip's reset must therefore assert against the same clock
+edges that the block and its peers see. The
 complete list of outcomes, including APB accesses cut by a short core reset,
 is in the interface document (Rundu-KVB interface, section Clocks and
 resets).
@@ -487,6 +493,100 @@ spare flop's clock pin goes to the nearest leaf of the ``clk`` tree, and its
 SE and SI stay tied, so it shifts only if the fix also stitches it into a
 chain. ``make check-spares`` fails on a spare that is connected, moved or
 missing, so the cells that a fix uses must also come off the list.
+
+Speed grade kvb9600
+-------------------
+
+``kvb9600`` is the same block for a 9,600 MT/s channel, with ``clk`` at
+0.833 ns (1.2 GHz). It takes the same slot in the chip and is built from the
+same RTL, so it is a drop-in replacement for ``kvb`` at the faster clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``kvb9600`` against ``kvb``
+   * - outline, die and core
+     - the same (die 205.200 x 256.500 um)
+   * - pins and pin order
+     - the same, checked against ``doc/kvb_pins.csv`` by ``make GRADE=kvb9600
+       check_pin_order``
+   * - function, registers, reset behaviour
+     - the same. ``CONFIG.VERSION`` reads 2 in both, so software cannot tell
+       the grades apart.
+   * - port budgets
+     - the same in picoseconds (table above), so each port path has 104 ps
+       less inside the block
+   * - ``pclk``, ``shift``
+     - the same, 10 ns
+   * - scan
+     - 16 chains, one of them the 74 ``pclk`` flops, in the order of this
+       layout's chain file
+   * - supply straps and pins
+     - the same grid and M9 pins
+   * - reserved M6 and M7 tracks
+     - the same, left open in the abstract
+   * - cell placement, clock tree, routing
+     - its own layout, so the hand-off views and the chain file are those of
+       ``kvb9600``
+
+.. list-table:: Clock arrival at the registers and macros of ``kvb9600``
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion delay (ps)
+     - earliest to latest (ps)
+     - skew (ps)
+     - arrival for the port budgets (ps)
+   * - ``clk``
+     - SS
+     - 245.5
+     - 205.7 to 257.7
+     - 52.0
+     - 258.4
+   * - ``clk``
+     - FF
+     - 147.2
+     - 119.4 to 160.3
+     - 40.9
+     - 157.8
+   * - ``pclk``
+     - SS
+     - 50.9
+     - 50.3 to 51.4
+     - 1.1
+     - 70.2
+   * - ``pclk``
+     - FF
+     - 30.9
+     - 30.4 to 31.5
+     - 1.1
+     - 40.6
+
+The macros' power for IR scales with the clock: 4.5 mW for each bank, 1.69 mW
+for the state macro and 1.13 mW for the page list. With the cells at the
+workload's activity the block draws 108.4 mW at SS (96.5 mW for ``kvb``).
+
+.. list-table:: Static IR drop of ``kvb9600`` at SS, ideal supply at the M9 pins
+   :header-rows: 1
+
+   * - rail
+     - drop (%)
+     - drop (mV)
+   * - ``VDD``
+     - 1.29
+     - 8.12
+   * - ``VSS``
+     - 1.26
+     - 7.97
+
+These figures are from run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+The hand-off views of ``kvb9600`` come from ``make GRADE=kvb9600 views`` and
+land in ``build/kvb9600/views/``, and its deliverables from ``make
+GRADE=kvb9600 handoff`` in ``build/kvb9600/handoff/``. Their file names are
+those of ``kvb``, since the top module is ``kvb`` in both, so the chip must
+keep the two sets apart by folder.
 
 Hand-off views
 --------------
