@@ -73,6 +73,9 @@ SYNTH_LOG = $(LOGS)/$(notdir $(SYNTH_OUT)).log
 $(SYNTH_OUT)/synth.sha: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
+# The constraints copy is written with the netlist
+$(SYNTH_OUT)/synth.sdc: $(SYNTH_OUT)/synth.v ;
+
 $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/synth.sha
 	@mkdir -p $(LOGS)
 	@echo "synthesis of $(TOP) $(SYNTH_EXTRA), log in $(SYNTH_LOG)"
