@@ -1261,7 +1261,8 @@ Timing targets
    * - target
      - value
    * - setup
-     - met at SS, 0.63 V, 100 C, 1.067 GHz, 30 ps uncertainty
+     - met at SS, 0.63 V, 100 C, 1.067 GHz (1.2 GHz in ``kvb9600``), 30 ps
+       uncertainty
    * - hold
      - met at SS and at FF, 8 ps uncertainty
    * - on-chip variation
@@ -1271,7 +1272,8 @@ Timing targets
    * - SLVT cells
      - at most 35% of cells (LVT unrestricted)
    * - static IR drop
-     - 2% a rail at SS
+     - 2% a rail at SS, with each bank at 4 mW, the state macro at 1.5 mW
+       and the page list at 1 mW (4.5, 1.69 and 1.13 mW in ``kvb9600``)
    * - page time
      - at most 140 cycles on the sustained workload of four tiles a page
        (``bench_page_cycles``)

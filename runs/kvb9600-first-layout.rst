@@ -87,20 +87,20 @@ With the constraints of release 1.2, the reset pin's input delay counted from
 the mean clock arrival at the registers. The path after the first tree then
 read::
 
-    0.0    0.0   clock clk (rise edge)
-  ...
-  5.3  302.2 ^ g_context[1].u_context.g_row[13].stored[82]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-  0.0  302.2 v input external delay
-  2.7  304.9 v rst_n (in)
-  ...
-  0.5  724.4 v rescale_valid (out)
-       724.4   data arrival time
-833.0  833.0   max_delay
-  ...
--30.0 1056.2   clock uncertainty
--330.0 726.2   output external delay
-       473.0   data required time
-      -251.4   slack (VIOLATED)
+        0.0    0.0   clock clk (rise edge)
+        5.3  302.2 ^ g_context[1].u_context.g_row[13].stored[82]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        0.0  302.2 v input external delay
+        2.7  304.9 v rst_n (in)
+        0.5  724.4 v rescale_valid (out)
+             724.4   data arrival time
+      833.0  833.0   max_delay
+        0.0  833.0   clock clk (rise edge)
+        4.2 1086.2 ^ g_context[1].u_context.g_row[13].stored[82]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      -30.0 1056.2   clock uncertainty
+     -330.0  726.2   output external delay
+             473.0   data required time
+            -724.4   data arrival time
+            -251.4   slack (VIOLATED)
 
 The launch carries the reference register's tree latency, 302.2 ps, while
 the required time of 473.0 ps (one period less the output budget and the
@@ -110,13 +110,16 @@ counts a reset pin from the clock's edge at its source and charges the
 latency to neither end, for both grades (Rundu-KVB specification, section
 Reset bounds). The same path then reads::
 
-  0.0    0.0 v input external delay
-  2.7    2.7 v rst_n (in)
-  ...
-  0.5  422.2 v rescale_valid (out)
-       422.2   data arrival time
-       473.0   data required time
-        50.8   slack (MET)
+        0.0    0.0 v input external delay
+        2.7    2.7 v rst_n (in)
+        0.5  422.2 v rescale_valid (out)
+             422.2   data arrival time
+      833.0  833.0   max_delay
+      -30.0 1056.2   clock uncertainty
+     -330.0  726.2   output external delay
+             473.0   data required time
+            -422.2   data arrival time
+              50.8   slack (MET)
 
 At placement, with ideal clocks, both counts give +65.6 ps (``rst_n`` to
 ``axi_rready``), since there is no latency yet. The ``presetn`` bound into
