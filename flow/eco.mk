@@ -12,7 +12,7 @@ ECO_START := $(ECO_START_DIR)/kvb
 ECO_START_VIEWS := $(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/synth.v $(ECO_START)/5_cts_scan_chains.txt
 ECO_CHAINS := $(LAYOUT)/11_eco_patch_scan_chains.txt
 
-.PHONY: eco_start eco_spares eco_patch eco_route equiv-eco frozen_section doc_picture_eco drc_windows
+.PHONY: eco_start eco_spares eco_patch eco_route equiv-eco frozen_section doc_picture_eco
 
 eco_start: $(ECO_START)/final.odb
 eco_spares: $(LAYOUT)/10_eco_spares.odb
@@ -79,12 +79,6 @@ frozen_section: $(LAYOUT)/11_eco_patch.odb flow/frozen_section.py
 # committed with this rule as its generator
 doc_picture_eco: $(LAYOUT)/final.def flow/eco_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py --def $< --out doc/layout_eco.png
-
-# Windows that sampled DRC runs judged, each run in a folder of its own:
-# make drc_windows DRC_RUNS="build/signoff/kvb build/signoff-drc-2 ..."
-DRC_RUNS ?= $(BUILD)/signoff/$(GRADE)
-drc_windows:
-	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL_DEF) $(DRC_RUNS)
 
 # Release 1.2's final DEF
 # An edit for the other grade in a shared RTL file, constraint or script can

@@ -54,7 +54,7 @@ FINISH_FROM := 8_eco
 GLOBAL_ROUTE_FROM := 5_spares
 endif
 
-.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers paths
+.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers paths drc_windows
 
 clock_tree: $(LAYOUT)/5_cts.odb
 global_route: $(LAYOUT)/6_global_route.odb
@@ -117,3 +117,9 @@ PATHS_SDC ?= constraints/kvb.sdc
 paths: flow/path_classes.tcl
 	$(call layout_run,$(PNR),flow/path_classes.tcl,paths_$(PATHS_STAGE),PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=$(PATHS_SDC))
 	@grep '^paths:' $(LAYOUT_LOGS)/paths_$(PATHS_STAGE).log
+
+# Windows that sampled DRC runs judged, each run in a folder of its own:
+# make drc_windows DRC_RUNS="build/signoff/GRADE build/signoff-drc-2 ..."
+DRC_RUNS ?= $(BUILD)/signoff/$(GRADE)
+drc_windows:
+	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL_DEF) $(DRC_RUNS)
