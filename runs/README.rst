@@ -353,3 +353,96 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells at the incremental global route
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,534 (sign-off cell area)
+   * - `kvb9600-first-layout <kvb9600-first-layout.rst>`_, released RTL at 0.833 ns on ``kvb``'s floorplan
+     - 2026-12-21
+     - e46aadf
+     - global route; setup met after the tree, 2 congested cells
+     - +11.8 (global route)
+     - 0
+     - +9.4 (FF)
+     - 2 congested cells at global route
+     -
+     - 24,816
+   * - `kvb9600 candidate A <kvb9600-closure.rst>`_, caps over both west K read fields and past the widened lane
+     - 2026-12-21
+     - adb74c1 and a trial floorplan
+     - global route
+     - +23.8
+     - 0
+     - +9.5 (FF)
+     - 3 congested cells
+     -
+     - 24,768
+   * - `kvb9600 candidate B <kvb9600-closure.rst>`_, A and caps over both east V high read fields
+     - 2026-12-21
+     - adb74c1 and a trial floorplan
+     - global route
+     - +28.0
+     - 0
+     - +9.5 (FF)
+     - 3 congested cells, in the gaps between capped fields
+     -
+     - 24,929
+   * - `kvb9600 candidate C <kvb9600-closure.rst>`_, one cap across each seam of facing read fields
+     - 2026-12-21
+     - 08ba79e
+     - GDS; detailed route and ECO clean
+     - +32.9
+     - 0
+     - +11.0 (FF)
+     - 0 congested cells at global route
+     - router 0 markers
+     - 24,825
+   * - `kvb9600 attempts D and E <kvb9600-closure.rst>`_, placement keeping none or one of its repair passes
+     - 2026-12-21
+     - 08ba79e and a trial setting
+     - global route; utilization at placement 46.60% (D) and 47.02% (E)
+     - +21.4 (D), +26.7 (E)
+     - 0
+     - +9.4 (FF)
+     - 1 congested cell each
+     -
+     - 24,777 (D)
+   * - kvb9600 trial sign-off, ``signoff run signoff/kvb9600.toml`` on the layout of candidate C
+     - 2026-12-21
+     - 08ba79e
+     - sign-off: 28 passed, record failed for want of a row in runs/signoff.csv
+     - +36.1
+     - 0
+     - +11.0
+     - 0 congested cells at global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,592 (sign-off cell area)
+   * - `signoff-9 <signoff-9.rst>`_, ``kvb`` in ``make signoff SIGNOFF_FLAGS=--record``
+     - 2026-12-21
+     - c3a2663
+     - GDS, SIGNOFF PASS (28 passed, frozen judged), record written; own
+       checks pass; release 1.2's final DEF
+     - +25.8
+     - 0
+     - +11.8
+     - 0 congested cells at the incremental global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,534 (sign-off cell area)
+   * - ci at f38f2f3, ``.ci/run`` in a fresh clone, beside a sign-off run
+     - 2026-12-21
+     - f38f2f3
+     - 13 passed, 0 failed in 22 min 2 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `kvb9600-signoff-1 <kvb9600-signoff-1.rst>`_, ``kvb9600`` in ``make signoff SIGNOFF_FLAGS=--record``
+     - 2026-12-21
+     - f38f2f3
+     - GDS, SIGNOFF PASS (27 passed), record written; own checks pass but
+       utilization at placement (47.04%, listed)
+     - +36.1
+     - 0
+     - +11.0
+     - 0 congested cells at global route
+     - 0 judged (110 of 546 windows), and 0 in two more draws of 110
+       (223 distinct windows); router 0 markers
+     - 11,592 (sign-off cell area)
