@@ -329,9 +329,8 @@ The grade ``kvb9600`` runs ``clk`` at 0.833 ns (1.2 GHz, LPDDR5X at
 reviewed by a reading of the requirements, the plan, and the records and
 sources of the released design. The five cases below held for the plan. The
 specification settles each of them once for both grades, and none needed a
-change to the RTL. Figures that belong to the sign-off of ``kvb9600`` are
-left to run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst), which is still to
-come.
+change to the RTL. The sign-off figures below are those of runs signoff-9
+(``kvb``) and kvb9600-signoff-1 (``kvb9600``), both ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +371,10 @@ come.
        ``rescale_valid``). On the released layout of ``kvb``, ``rst_n`` to
        ``axi_rready`` went from +23.6 ps to +301.3 ps (SS, extracted
        parasitics, timed in the layout tool), and its synthesis netlist and
-       final DEF are unchanged (checksum 7adbd010fa1c). Sign-off timing of
-       ``kvb9600``: run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+       final DEF are unchanged (checksum 7adbd010fa1c). At sign-off the
+       bound has +168.7 ps in ``kvb9600`` (``rst_n`` to ``rescale_valid``,
+       run kvb9600-signoff-1) and +294.5 ps in ``kvb`` (``rst_n`` to
+       ``axi_rready``, run signoff-9), both counted as above.
    * - G2
      - A register stage between the grant and the banks, added to gain time
        at 0.833 ns, would delay reads but not writes. A fill write granted
@@ -390,9 +391,9 @@ come.
        which are checked in every bench run of either grade (``make bench``,
        ``make GRADE=kvb9600 bench`` and the sign-off bench check). The
        eleven runs pass at 0.937 ns and at 0.833 ns in
-       ``make check-return-spacing`` of each grade. The sign-off bench
-       check of ``kvb9600``: run kvb9600-signoff-1
-       (runs/kvb9600-signoff-1.rst).
+       ``make check-return-spacing`` of each grade, and in the sign-off
+       bench checks of runs signoff-9 and kvb9600-signoff-1 (15 of 15 items
+       each).
    * - G3
      - The softmax reads a state row at stage 1 and writes it back at stage
        14. With ``LATENCY`` at 17, one-tile pages with score latencies of 28
@@ -419,8 +420,8 @@ come.
      - As for G2, the read latency stays five cycles in both grades.
      - The locked bench passes unchanged on both grades. The eleven runs
        pass at 0.937 ns and at 0.833 ns in ``make check-return-spacing`` of
-       each grade. The sign-off bench check of ``kvb9600``: run
-       kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+       each grade, and in the sign-off bench and gate-level checks of runs
+       signoff-9 and kvb9600-signoff-1.
    * - G5
      - An edit for ``kvb9600`` in a shared file can change how synthesis
        builds a cone that the functional ECO of ``kvb`` patches. The final

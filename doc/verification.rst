@@ -93,8 +93,10 @@ The eleven runs passed at both periods in the return spacing check of each
 grade (below), which runs the bench with a monitor added. ``test=workload``
 printed ``FIGURE page_cycles`` 128.0 and ``test=slow_score`` 149.7 on both.
 Coverage and mutants judge the RTL and the bench, which the grades share, so
-the landing checks of CI run them with ``kvb`` only. The sign-off bench check of ``kvb9600`` is left
-to run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+the landing checks of CI run them with ``kvb`` only. The whole sign-off of
+``kvb9600`` (run kvb9600-signoff-1, runs/kvb9600-signoff-1.rst) ran them too,
+with the bench at 0.833 ns: bench 15 of 15, gate-level simulation 22 of 22,
+coverage and mutants as for ``kvb``.
 
 Returns outside the contract
 ----------------------------
@@ -427,8 +429,8 @@ Only the bench, coverage and mutant checks of the sign-off command were run
 for this bench and for the ``VERSION`` 2 run. The gate-level simulations and
 the other checks were not.
 
-For ``kvb9600`` the eleven runs named here were made at 0.833 ns inside the
-return spacing check. Its sign-off bench check and gate-level simulations
-belong to run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst). The return
+For ``kvb9600`` the eleven runs named here were made at 0.833 ns by ``make
+GRADE=kvb9600 bench``, inside the return spacing check, and by the sign-off
+bench and gate-level checks of run kvb9600-signoff-1, all passing. The return
 spacing monitor is bound inside ``kvb_softmax``, so it is a check of its own
 and not part of the locked bench.
