@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this file. Slack and area from synthesis are
-gatesyn's own figures at SS with ideal clocks and wires estimated from fan-out, before any repair, so
+synthesis's own figures at SS with ideal clocks and wires estimated from fan-out, before any repair, so
 they only rank netlists. Hold, overflow and DRC need a layout and are left empty until one exists.
 
 .. list-table::
