@@ -81,7 +81,7 @@ repair, so the outline must be computed again from this synthesis.
 Timing at SS
 ------------
 
-gatesyn's estimate of the layout (its note FLOW-040) met the 937 ps clock at every value, by 27 ps at
+Synthesis's own estimate of the layout met the 937 ps clock at every value, by 27 ps at
 8. Its own timing report, with ideal clocks and wires from fan-out before any buffering, gives
 
 .. code-block:: text
