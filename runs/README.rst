@@ -446,3 +446,16 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 judged (110 of 546 windows), and 0 in two more draws of 110
        (223 distinct windows); router 0 markers
      - 11,592 (sign-off cell area)
+   * - `release-2.0 <release-2.0.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``, both grades
+     - 2026-12-21
+     - 900a07f
+     - GDS of both grades, SIGNOFF PASS under the release bars (``kvb`` 29
+       passed with frozen judged, ``kvb9600`` 28 passed), record compared (17
+       of 17 each); own checks pass but ``kvb9600``'s utilization at
+       placement (listed)
+     - +25.8 (``kvb``), +36.1 (``kvb9600``)
+     - 0
+     - +11.8, +11.0
+     - 0 congested cells
+     - 0 judged (110 of 546 windows each); router 0 markers
+     - 11,534 and 11,592 (sign-off cell area)
