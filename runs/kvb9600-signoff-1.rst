@@ -116,6 +116,23 @@ data inputs, 433 on scan links and 50 others. The spare cells are 663 spares
 and 102 tie cells in 51 clusters, with every logic cell within 38.91 um of a
 cluster's centre.
 
+Hand-off
+--------
+
+``make GRADE=kvb9600 handoff HANDOFF_RUN=kvb9600-signoff-1`` then ran in the
+same clone. It built the views, checked them against the layout with their
+failing cases, checked the pin order against ``doc/kvb_pins.csv``, and
+collected the deliverables::
+
+    CHECK views_lef failures=0 PASS
+    CHECK views_liberty failures=0 PASS
+    CHECK pin_order pins=1765 missing=0 extra=0 moved=0 reordered=0 PASS
+    CHECK handoff files=35 missing=0 problems=0 PASS
+
+The figures that it measured again on the layout (clock arrivals, skew, the
+arrival for the port budgets, chain lengths, IR drop and power) are those of
+the integration notes' section Speed grade kvb9600.
+
 Worst paths
 -----------
 
