@@ -459,3 +459,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells
      - 0 judged (110 of 546 windows each); router 0 markers
      - 11,534 and 11,592 (sign-off cell area)
+   * - ci at a9509aa, ``.ci/run`` in a fresh clone
+     - 2026-12-21
+     - a9509aa
+     - 13 passed, 0 failed in 16 min 15 s
+     -
+     -
+     -
+     -
+     -
+     -
