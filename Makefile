@@ -184,7 +184,8 @@ model-test:
 # for that grade, the others for kvb. The steps on the placed design take the layout as it is (make -o), so that
 # a layout that failed is not built again by each of them.
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := model-test lint check-reset-rtl signoff-landing detail_place kvb9600/signoff-landing kvb9600/detail_place
+CI_STEPS := model-test lint check-reset-rtl check-return-spacing-directed kvb9600/check-return-spacing-directed \
+  signoff-landing detail_place kvb9600/signoff-landing kvb9600/detail_place
 CI_PLACED_STEPS := equiv-placed early-placed check_floorplan kvb9600/equiv-placed kvb9600/early-placed kvb9600/check_floorplan
 layout_kept = -o $(BUILD)/$(1)/1_floorplan.odb -o $(BUILD)/$(1)/4_place_detail.odb
 
@@ -203,7 +204,7 @@ ci:
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	  fi; \
-	  results="$$results$$(printf '%-4s %-26s %5d s' $$result $$step $$(( $$(date +%s) - start )))\n"; \
+	  results="$$results$$(printf '%-4s %-38s %5d s' $$result $$step $$(( $$(date +%s) - start )))\n"; \
 	done; \
 	echo "==== summary"; \
 	printf "$$results"; \

@@ -33,7 +33,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CLOCKS="$(CHECK_CLOCKS)"
   check-reset-rtl check-reset-netlist check-scan check-rules check-slvt check-utilization check-skew \
   check-rule-clock-layers check-rule-padding check-rule-reserved-tracks check-spares \
   case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares \
-  check-return-spacing case-return-spacing
+  check-return-spacing check-return-spacing-directed case-return-spacing case-return-spacing-writeback
 
 # $(call run_check,NAME,COMMAND) runs COMMAND with its log in build/checks/NAME.log and prints
 # its summary line. A run that ends in error, runs out of time or prints no summary fails.
@@ -140,13 +140,29 @@ RETURN_SPACING_MONITOR := checks/return_spacing.sv
 return_spacing = python3 checks/return_spacing.py --design $(DESIGN_FILE) --period $(FIRST_PERIOD) --logs $(1) $(2) \
   -- $(call bench_run,$(3) $(RETURN_SPACING_MONITOR))
 
-check-return-spacing:
+# The directed run has a testbench of its own, whose score engine holds the returns of four
+# one-tile pages and sends them back to back, so that row r of a page follows row r of the page
+# before by exactly 16 returns and 16 cycles. $(call return_spacing_directed,LOGS,RTL) runs it on
+# the RTL files given, and fails unless the closest pair is within RETURN_SPACING_TARGET cycles.
+RETURN_BENCH_TOP := kvb_return_tb
+RETURN_BENCH_FILES := tb/kvb_tb_pkg.sv tb/kvb_return_tb.sv
+RETURN_BENCH_RUN := +test=back_to_back
+RETURN_SPACING_TARGET := 16
+return_spacing_directed = python3 checks/return_spacing.py --name return_spacing_directed --design $(DESIGN_FILE) \
+  --period $(FIRST_PERIOD) --logs $(1) --run "$(RETURN_BENCH_RUN)" --target $(RETURN_SPACING_TARGET) \
+  -- $(call check_sim,$(RETURN_BENCH_TOP),$(SIM_MODELS) $(2) $(RETURN_BENCH_FILES) $(RETURN_SPACING_MONITOR))
+
+check-return-spacing: check-return-spacing-directed
 	$(call run_check,return_spacing,$(call return_spacing,$(CHECKS_OUT)/return_spacing))
+
+check-return-spacing-directed:
+	$(call run_check,return_spacing_directed,$(call return_spacing_directed,$(CHECKS_OUT)/return_spacing_directed,$(RTL_FILES)))
 
 # Bad inputs: every check must fail on its own, made here from the project's files
 CASES_OUT := $(CHECKS_OUT)/cases
 
-checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares case-return-spacing
+checks-cases: case-reset case-reset-gate case-slvt case-scan case-small-layout case-placed case-spares case-return-spacing \
+  case-return-spacing-writeback
 
 # A copy of the RTL in which axi_arvalid loses its reset
 case-reset: $(CHECKS_OUT)/cells/cells.stamp
@@ -259,6 +275,26 @@ RETURN_SPACING_CASE_MINIMUM := 200
 case-return-spacing:
 	$(call expect_failure,return_spacing,$(call return_spacing,$(CASES_OUT)/return_spacing,--run +test=workload,\
 	  -D RETURN_SPACING_MINIMUM=$(RETURN_SPACING_CASE_MINIMUM)),minimum=$(RETURN_SPACING_CASE_MINIMUM) below=[1-9])
+
+# The directed run on a copy of kvb_softmax whose state write port lags by RETURN_WRITEBACK_DELAY
+# cycles (tests/cases/return_spacing/late_writeback.sed). At 3 a row is written in the same edge
+# as the read of its next return, and the read gives the old word. The run must reach 16 cycles
+# and fail on the rescale rows.
+RETURN_WRITEBACK_DELAY := 3
+WRITEBACK_CASE := $(CASES_OUT)/return_spacing_writeback
+WRITEBACK_RUN_LOG = $(WRITEBACK_CASE)/runs/$(subst $(space),$(comma),$(subst +,,$(RETURN_BENCH_RUN))).log
+
+case-return-spacing-writeback:
+	@mkdir -p $(WRITEBACK_CASE)
+	@sed 's/@DELAY@/$(RETURN_WRITEBACK_DELAY)/g' tests/cases/return_spacing/late_writeback.sed > $(WRITEBACK_CASE)/late_writeback.sed
+	@sed -f $(WRITEBACK_CASE)/late_writeback.sed rtl/kvb_softmax.sv > $(WRITEBACK_CASE)/kvb_softmax.sv
+	@[ "$$(grep -c 'late_[a-z]*\[$(RETURN_WRITEBACK_DELAY)\])' $(WRITEBACK_CASE)/kvb_softmax.sv)" = 3 ] \
+	  || { echo "CASE return_spacing_writeback: the edit no longer applies"; exit 1; }
+	$(call expect_failure,return_spacing_writeback,$(call return_spacing_directed,$(WRITEBACK_CASE)/runs,\
+	  $(patsubst rtl/kvb_softmax.sv,$(WRITEBACK_CASE)/kvb_softmax.sv,$(RTL_FILES))),failed=1 .*closest=16 )
+	@grep -q '^SUMMARY .* mismatches=[1-9]' $(WRITEBACK_RUN_LOG) \
+	  || { echo "CASE return_spacing_writeback: the run failed without a wrong rescale row"; exit 1; }
+	@grep -E '^(SUMMARY|first failure)' $(WRITEBACK_RUN_LOG)
 
 clean::
 	rm -rf $(CHECKS_OUT)

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--period", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--run", action="append", help="plusargs of one run, in place of the design file's list")
+    parser.add_argument("--name", default="return_spacing", help="name of the check on its summary line")
+    parser.add_argument("--target", type=int, help="closest spacing in cycles that the runs must reach")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -84,9 +86,15 @@ def main():
     unknown = sum(monitor["unknown"] for monitor in monitors)
     passed = (results and failed == 0 and missing == 0 and closest is not None and below == 0 and unknown == 0
               and closest >= minimum and closest_returns >= minimum)
-    print(f"CHECK return_spacing runs={len(results)} failed={failed} missing={missing} returns={returns} "
+
+    # A directed run must also bring two returns for one row as close as the target
+    reached = ""
+    if arguments.target is not None:
+        passed = passed and closest is not None and closest <= arguments.target
+        reached = f"target={arguments.target} "
+    print(f"CHECK {arguments.name} runs={len(results)} failed={failed} missing={missing} returns={returns} "
           f"closest={figure(closest)} closest_returns={figure(closest_returns)} minimum={figure(minimum)} "
-          f"below={below} unknown={unknown} {'PASS' if passed else 'FAIL'}")
+          f"{reached}below={below} unknown={unknown} {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 

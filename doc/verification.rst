@@ -248,11 +248,104 @@ on the RTL of release 1.2.
 ``make case-return-spacing`` judges ``test=workload`` against a minimum of
 200 and fails as it must, with 4,032 of its 4,096 returns below it.
 
-The bench brings returns for one row as close as the interface allows when
-counted in returns, but no closer than 49 cycles. No run brings two returns
-for one row within 16 cycles, so the margin between the write-back at stage
-14 and a read 16 cycles later is not exercised by the bench. The bench is
-locked and was not changed for the grade, and this stays a known weakness.
+The locked bench brings returns for one row as close as the interface
+allows when counted in returns, but no closer than 49 cycles, because its
+score engine answers each pass promptly and a row's next return comes a
+page later. The directed run below closes that gap.
+
+Directed run
+~~~~~~~~~~~~
+
+``tb/kvb_return_tb.sv`` (top ``kvb_return_tb``) is a testbench of its own
+with one run, ``+test=back_to_back``. It gives three heads of eight pages,
+each page read by one tile, so row ``r`` of a page is exactly 16 returns
+behind row ``r`` of the page before. Its score engine holds the returns of
+four passes until the fourth K pass has ended, and then sends all 64 back to
+back, 24 cycles after that last K beat. In the last three passes of such a
+group every return comes 16 cycles after the last one for its row, which is
+the minimum that the interface allows (Rundu-KVB interface, section
+Online-softmax update).
+
+The testbench imports the reference arithmetic and memory contents of
+``tb/kvb_tb_pkg.sv``. It keeps its own copy of the 64 state rows, updated in
+return order, and checks every rescale row (tags, ``a``, ``b`` and ``l'``)
+against it. It also checks every K and V beat, that a V pass starts only
+after its 16 rescale rows, the credit limits, and ``STATUS`` and
+``RETIRED`` at the end. Maxima and sums stay within a few powers of two of
+one, so that every return moves its row's sum and a read of an old word
+shows in ``l'``. At the score port it measures the spacing itself and fails
+unless the closest pair is 16 cycles and 16 returns apart. With ``+group=1``
+(each pass answered alone) the closest pair is 128 cycles apart and the run
+fails on that check. Run by hand at 0.833 ns, seeds 2 to 5 with groups of
+two to four passes and score latencies of 2, 24 and 28 all passed at 16
+cycles.
+
+``make check-return-spacing`` runs it with the monitor bound in before the
+eleven runs, as the check ``return_spacing_directed``. It must pass, keep
+every pair at 16 or more and reach 16 cycles (``RETURN_SPACING_TARGET``).
+``make check-return-spacing-directed`` runs it alone, for both grades in
+``make ci``. The figures below are from ``make check-return-spacing`` and
+``make GRADE=kvb9600 check-return-spacing`` on commit 5b8896c (the RTL of
+release 2.0) with the directed testbench added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - returns
+     - closest in cycles
+     - closest in returns
+     - pairs at 16 cycles
+     - wall time (s)
+     - result
+   * - ``kvb``
+     - 384
+     - 16
+     - 16
+     - 288
+     - 1.3
+     - PASS
+   * - ``kvb9600``
+     - 384
+     - 16
+     - 16
+     - 288
+     - 1.4
+     - PASS
+
+Nothing in the design's flow control keeps the run from the minimum.
+``score_ready`` stays high, and ``kvb_return`` takes a return in any cycle
+in which a started K pass is waiting for rows. Withheld returns do not hold
+back the next K passes either, because the ring holds four pages and there
+are eight contexts. A group of five passes cannot be formed, since the fifth
+page needs the ring slot of the first, and that slot retires only after the
+first V pass, which waits for the first pass's returns. With ``+group=5``
+the run stops after four K passes and fails on its progress check. The limit
+is therefore the interface rule alone (one return a cycle, the 16 rows of a
+pass in order).
+
+``make case-return-spacing-writeback`` runs the same check on a copy of
+``kvb_softmax.sv`` made by ``tests/cases/return_spacing/late_writeback.sed``,
+which puts three registers in front of the state macro's write port. A row
+is then written in the same edge as the read of the return 16 cycles behind
+it, and the macro gives the old word. The directed run fails on 334 of its
+336 rescale rows that depend on a stored row, on both grades. The rows of
+the run's second page read the macro before anything was written to it and
+show an unknown ``l'``. The later ones miss the update of the page before, such as page 2 row 0 with ``l'`` =
+0x3f8c17df where 0x40c41f46 is due, and a row that was written wrong stays
+wrong for the rest of its head. The RTL assertion does not fire, because it
+watches the pipeline stages and not the write port. The eleven runs of the
+locked bench all pass on the same copy at both periods (closest 55 and 49
+cycles, as on the design itself). With two registers
+(``RETURN_WRITEBACK_DELAY=2``) the write lands one edge before the read and
+the directed run passes, which matches the two spare stages of the
+specification (Rundu-KVB specification, section Speed grades).
+
+The wall times are those of ``make check-return-spacing-directed``, which
+compiles and runs the testbench once. The testbench also builds and passes
+in Verilator 5.046, the simulator of the sign-off command, at both periods
+with the same closest pair, and fails there on the three-register copy at
+0.937 ns with the same 334 rows.
 
 Coverage
 --------
@@ -377,8 +470,9 @@ The numbers below are those of the ``VERSION`` 2 run, which match signoff-2.
        same row at the next rising edge could see that, which needs two
        returns for one row 13 cycles apart. Returns for one row are at least
        16 returns apart (Rundu-KVB interface, section Online-softmax
-       update), and in the bench no two are closer than 49 cycles (section
-       Spacing of returns for one row above).
+       update). The locked bench brings no two closer than 49 cycles, and
+       the directed run of section Spacing of returns for one row no closer
+       than 16.
    * - 98 (95 before signoff-2)
      - ``update_context == send_context`` stuck at 1 (``kvb_return``, line
        167)
@@ -434,3 +528,8 @@ GRADE=kvb9600 bench``, inside the return spacing check, and by the sign-off
 bench and gate-level checks of run kvb9600-signoff-1, all passing. The return
 spacing monitor is bound inside ``kvb_softmax``, so it is a check of its own
 and not part of the locked bench.
+
+The directed testbench ``kvb_return_tb`` is not a bench of the design file
+nor an extra bench of the sign-off configuration. The sign-off command's
+bench, gate-level, coverage and mutant checks do not run it, and the
+coverage and mutant figures above are without it.
