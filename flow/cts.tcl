@@ -152,7 +152,10 @@ proc beside_pin {inst iterm} {
 # against the 80 ps target, since the earliest macros are now about 70 ps
 # ahead of the latest registers (run record Global-route overflow). Without
 # the feed buffer the long wires to the macros load the upper net and delay
-# the leaves below it, and the clock skew reached 79.9 ps.
+# the leaves below it, and the clock skew reached 79.9 ps. A feed shared by
+# the macros of one source net drives all their long wires, which made it
+# the slowest stage of their clock in kvb9600, so there each macro has a
+# feed of its own (run record kvb9600 area and power).
 proc clock_source_net {leaf} {
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set net [[input_iterm $leaf_buffer] getNet]
@@ -177,7 +180,8 @@ foreach entry $macro_clocks {
   }
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set source [clock_source_net $leaf]
-  if {![dict exists $feeds [$source getName]]} {
+  set feed_key [expr {$macro_feed_shared ? [$source getName] : [$inst getName]}]
+  if {![dict exists $feeds $feed_key]} {
     set feed_index [dict size $feeds]
     set feed [odb::dbInst_create $block $macro_buffer clkbuf_macro_feed_${feed_index}]
     set feed_net [odb::dbNet_create $block clknet_macro_feed_${feed_index}]
@@ -186,12 +190,12 @@ foreach entry $macro_clocks {
     [$feed getFirstOutput] connect $feed_net
     $feed setLocation {*}[[[$source getFirstOutput] getInst] getLocation]
     $feed setPlacementStatus PLACED
-    dict set feeds [$source getName] $feed_net
+    dict set feeds $feed_key $feed_net
   }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_${index}]
   set net [odb::dbNet_create $block clknet_macro_${index}]
   $net setSigType CLOCK
-  [input_iterm $buffer] connect [dict get $feeds [$source getName]]
+  [input_iterm $buffer] connect [dict get $feeds $feed_key]
   [$buffer getFirstOutput] connect $net
   foreach iterm $clock_iterms {
     $iterm connect $net

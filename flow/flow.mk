@@ -15,7 +15,7 @@ layout_run = @mkdir -p $(LAYOUT_LOGS); echo "$(3), log in $(LAYOUT_LOGS)/$(3).lo
   $(LAYOUT_ENV) $(4) $(1) -exit $(2) > $(LAYOUT_LOGS)/$(3).log 2>&1 \
   || { tail -n 30 $(LAYOUT_LOGS)/$(3).log; exit 1; }
 
-.PHONY: floorplan power_grid global_place scan_stitch detail_place layout_picture doc_picture doc_picture_routed \
+.PHONY: floorplan power_grid global_place scan_stitch detail_place layout_picture doc_picture doc_picture_routed repair_buffers \
   check_floorplan check_floorplan_mutants region_density region_density_global region_density_mutants
 
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -54,6 +54,12 @@ doc_picture: $(LAYOUT)/4_place_detail.odb flow/picture.tcl
 
 doc_picture_routed: $(LAYOUT)/final.def flow/picture.tcl
 	$(call layout_run,$(OPENROAD) -no_splash,flow/picture.tcl,doc_picture_routed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_RESOLUTION=0.25 PICTURE_FILE=doc/layout_routed$(DOC_PICTURE_SUFFIX).png)
+
+# Repair buffers of placement by the net that each tree serves, and cell area by kind
+REPAIR_STAGE ?= 4_place_detail
+repair_buffers: $(LAYOUT)/$(REPAIR_STAGE).odb flow/repair_buffers.tcl
+	$(call layout_run,$(PNR),flow/repair_buffers.tcl,repair_buffers_$(REPAIR_STAGE),REPAIR_STAGE=$(REPAIR_STAGE))
+	@grep '^repair_buffers: ' $(LAYOUT_LOGS)/repair_buffers_$(REPAIR_STAGE).log
 
 # Cell density by region of the placed design, and after global route with
 # the congested routing cells of each region

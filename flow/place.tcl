@@ -79,6 +79,35 @@ if {$step eq "global"} {
   report_stage "global placement"
 } else {
   global_connect
+
+  # The scan enable is held in the functional mode and shifts at 10 ns, so
+  # its tree needs only the slew and load limits. Timing-driven placement
+  # builds it of its largest buffers, which repair_design would keep.
+  if {$scan_enable_buffer ne ""} {
+    set smallest [[ord::get_db] findMaster $scan_enable_buffer]
+    set resized 0
+    set nets [list [port_net [ord::get_db_block] scan_en]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+          if {![$iterm isInputSignal] || $cell eq "" || ![get_property $cell is_buffer]} {
+            continue
+          }
+          if {[$inst getMaster] ne $smallest} {
+            $inst swapMaster $smallest
+            incr resized
+          }
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+      set nets $next
+    }
+    puts "place: $resized buffers of the scan enable's tree sized down to $scan_enable_buffer"
+  }
+
   estimate_parasitics -placement
   repair_design -case_ports
   detailed_placement

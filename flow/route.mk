@@ -19,6 +19,13 @@ DETAILED_ROUTE_ARGS ?=
 # 4.65 ps on paths between registers (run record "Hold buffers at their
 # cause", section Hold margin).
 HOLD_SLACK_MARGIN ?= 0.0094
+PORT_HOLD_SLACK_MARGIN ?=
+# kvb9600 keeps the 9.4 ps on the paths from input ports alone, and gives the
+# paths from registers the 4.7 ps that they need (same record)
+ifeq ($(GRADE),kvb9600)
+HOLD_SLACK_MARGIN := 0.0047
+PORT_HOLD_SLACK_MARGIN := 0.0094
+endif
 SETUP_SLACK_MARGIN ?=
 ROUTE_SETUP_LIMIT ?=
 # Congested routing cells let through from global to detailed routing: none.
@@ -31,7 +38,7 @@ PRE_DETAIL_ROUTE_TCL ?=
 ROUTE_ANYWAY ?=
 ROUTE_ENV = SDC_FILE=$(ROUTE_SDC) GLOBAL_ROUTE_FROM=$(GLOBAL_ROUTE_FROM) FINISH_FROM=$(FINISH_FROM) CTS_ARGS="$(CTS_ARGS)" GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
   ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
-  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) PORT_HOLD_SLACK_MARGIN=$(PORT_HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_ANYWAY=$(ROUTE_ANYWAY) \
   PRE_GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) PRE_DETAIL_ROUTE_TCL=$(PRE_DETAIL_ROUTE_TCL)
 
@@ -54,7 +61,8 @@ FINISH_FROM := 8_eco
 GLOBAL_ROUTE_FROM := 5_spares
 endif
 
-.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers paths drc_windows
+.PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers hold_paths \
+  power_split paths drc_windows
 
 clock_tree: $(LAYOUT)/5_cts.odb
 global_route: $(LAYOUT)/6_global_route.odb
@@ -110,6 +118,28 @@ hold_buffers:
 	$(call layout_run,$(PNR),flow/hold_buffers.tcl,hold_buffers_$(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE))
 	@grep '^hold_buffers: ' $(LAYOUT_LOGS)/hold_buffers_$(HOLD_STAGE).log
 
+# Hold paths through the hold buffers of a stage, in each mode and corner, joined by flow/hold_table.py.
+# Stages before routing are timed on placement parasitics (HOLD_SPEF=placement).
+HOLD_SPEF ?= $(LAYOUT)/$(HOLD_STAGE).spef
+HOLD_SCENES := func_ss func_ff shift_ss shift_ff
+hold_paths:
+	@for scene in $(HOLD_SCENES); do \
+	  mode=$${scene%_*}; corner=$${scene#*_}; \
+	  $(LAYOUT_ENV) SDC_FILE=$(ROUTE_SDC) HOLD_STAGE=$(HOLD_STAGE) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	    HOLD_PATHS_TABLE=$(LAYOUT)/$(HOLD_STAGE)_hold_paths_$$scene.tsv \
+	    $(PNR) -exit flow/hold_paths.tcl > $(LAYOUT_LOGS)/hold_paths_$(HOLD_STAGE)_$$scene.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -n 20 $(LAYOUT_LOGS)/hold_paths_$(HOLD_STAGE)_*.log; exit 1; }
+	$(PYTHON_EXE) flow/hold_table.py --margin $$(python3 -c 'print(1000 * $(HOLD_SLACK_MARGIN))') \
+	  $(foreach scene,$(HOLD_SCENES),$(scene)=$(LAYOUT)/$(HOLD_STAGE)_hold_paths_$(scene).tsv) \
+	  | tee $(LAYOUT)/$(HOLD_STAGE)_hold_table.txt
+
+# Power at SS by part of the final layout, on the activity of the sign-off run in build/signoff/GRADE
+POWER_RUN ?= $(BUILD)/signoff/$(GRADE)
+power_split: $(LAYOUT)/final.def
+	$(call layout_run,$(OPENROAD) -no_splash,flow/power_split.tcl,power_split,SDC_FILE=$(ROUTE_SDC) POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl)
+	@grep -v '^#' $(LAYOUT)/power_split.txt
+
 # Worst setup path of each class at SS on a stage's database, such as
 # make GRADE=kvb9600 paths PATHS_STAGE=5_cts
 PATHS_STAGE ?= 4_place_detail
@@ -122,4 +152,5 @@ paths: flow/path_classes.tcl
 # make drc_windows DRC_RUNS="build/signoff/GRADE build/signoff-drc-2 ..."
 DRC_RUNS ?= $(BUILD)/signoff/$(GRADE)
 drc_windows:
-	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL_DEF) $(DRC_RUNS)
+	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL_DEF) $(DRC_RUNS) \
+	  --lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))

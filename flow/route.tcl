@@ -65,6 +65,9 @@ set_dont_use $dont_use_cells
 # which the flow's hold slack was seen above sign-off's (flow/route.mk).
 set setup_margin [setting_from_env SETUP_SLACK_MARGIN 0.0]
 set hold_margin [setting_from_env HOLD_SLACK_MARGIN 0.0094]
+# With a port margin set, the margin above is that of paths from registers
+# and macros, and paths from the input ports get this one
+set port_hold_margin [setting_from_env PORT_HOLD_SLACK_MARGIN ""]
 proc ns {value} {
   return [sta::time_sta_ui [expr {$value * 1e-9}]]
 }
@@ -141,7 +144,7 @@ proc buffer_bare_ports {} {
 # Hold repair pads with the hold cells alone. They are barred from every
 # other step, and the other buffers are barred while hold is repaired.
 proc repair_setup_and_hold {} {
-  global setup_margin hold_margin hold_cells dont_use_cells
+  global setup_margin hold_margin port_hold_margin hold_cells dont_use_cells
   repair_timing -setup -setup_margin [ns $setup_margin]
 
   set other_buffers {}
@@ -153,6 +156,24 @@ proc repair_setup_and_hold {} {
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   set_dont_use $other_buffers
   repair_timing -hold -hold_margin [ns $hold_margin] -max_buffer_percent [setting_from_env HOLD_BUFFER_PERCENT 60]
+
+  # The paths from the input ports again, to their own margin, with the
+  # paths from registers cut out of the hold check meanwhile
+  if {$port_hold_margin ne "" && $port_hold_margin > $hold_margin} {
+    foreach mode $::modes {
+      set_mode $mode
+      set_false_path -hold -from [all_registers]
+    }
+    repair_timing -hold -hold_margin [ns $port_hold_margin] -max_buffer_percent [setting_from_env HOLD_BUFFER_PERCENT 60]
+    # Taking the cut back also takes the constraints' own hold exceptions
+    # from registers, such as those of the crossings, so the constraints are
+    # read again
+    foreach mode $::modes {
+      set_mode $mode
+      unset_path_exceptions -hold -from [all_registers]
+    }
+    read_constraints
+  }
   unset_dont_use $other_buffers
   set_dont_use $dont_use_cells
 

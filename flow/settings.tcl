@@ -99,9 +99,26 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 # cells at SS and at FF: 36 ps at FF for 1.4 times the area of BUFx2, which
 # gives 14 ps.
 set hold_cells {HB4xp67_ASAP7_75t_L}
+# Hold slack in ns that a hold buffer's worst path must keep in every scene
+# without the buffer's delay for the ECO stage to take it out (empty: none
+# is taken out). In kvb9600 it is the repair margin of the paths from
+# registers (flow/route.mk) and 1 ps more, and the port margin is raised as
+# much. The path is judged without the wires on both sides of the buffer,
+# since the router may take the merged net straight, so routing it again
+# leaves the path above its margin (run record kvb9600 area and power).
+set spare_hold_margin {}
+# Setup slack in ns from which the ECO stage swaps a cell to its
+# regular-threshold twin (empty: no swap), the setup slack in ns above the
+# repair margin that the swap must leave at SS, and the cells swapped at a time
+set vt_swap_slack {}
+set vt_swap_setup_margin 0.022
+set vt_swap_batch 2000
 # Tree levels above the input of its registers' leaf buffer from which each
 # macro's clock buffer is fed (flow/cts.tcl)
 set macro_clock_levels 2
+# Whether the macros clocked from one source net share one feed buffer
+# there, or each has its own (flow/cts.tcl)
+set macro_feed_shared 1
 
 # Floorplan
 set target_utilization 0.46
@@ -192,6 +209,10 @@ set place_density 0.55
 # capacity
 set routing_layer_adjustment 0.25
 set routability_target 0.8
+# Buffer to which the scan enable's tree from timing-driven placement is
+# sized down before repair, which grows it again where a limit asks (empty:
+# the tree stays as placement left it)
+set scan_enable_buffer {}
 set setup_uncertainty 0.030
 set hold_uncertainty 0.008
 set derate 0.05
@@ -208,4 +229,12 @@ if {$grade eq "kvb9600"} {
   set read_field_caps {}
   set seam_caps {{K0 K1 low 40 8.0 12.4} {V1 V0 high 40 8.0 12.4}}
   set lane_caps {{V1 low 50 6.0}}
+  set scan_enable_buffer BUFx2_ASAP7_75t_L
+  set macro_feed_shared 0
+  set spare_hold_margin 0.0057
+  # The regular-threshold cells are read for the swap of the ECO stage, and
+  # barred from every repair
+  lappend liberty_vts RVT
+  lappend dont_use_cells *_ASAP7_75t_R
+  set vt_swap_slack 0.030
 }
