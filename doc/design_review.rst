@@ -408,10 +408,14 @@ change to the RTL. The sign-off figures below are those of runs signoff-9
        returns for one row are 55 cycles apart on ``kvb`` and 49 on
        ``kvb9600`` (``test=backpressure +seed=3``), and no closer than 16
        returns on either. ``make case-return-spacing`` fails as it must.
-       No bench run brings two returns for one row within 16 cycles, so the
-       margin between the write-back at stage 14 and a read 16 cycles later
-       is not exercised. The bench is locked and was not changed for the
-       grade, and this stays a known weakness.
+       The locked bench brings no two returns for one row within 16
+       cycles, so the directed testbench ``kvb_return_tb``, which the same
+       check runs first, holds four passes' returns and sends them back to
+       back: 288 pairs at exactly 16 cycles on both grades, each rescale
+       row checked. ``make case-return-spacing-writeback`` puts three
+       registers in front of the state write port, and the directed run
+       fails on 334 of 336 rows (Rundu-KVB verification, section Spacing of
+       returns for one row).
    * - G4
      - A sixth read stage would take a beat past the testbench's bound of
        ten cycles from its R beat to the port. The RTL already reaches ten

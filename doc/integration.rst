@@ -297,7 +297,11 @@ output budget and the setup uncertainty (one ``pclk`` period for
 is seen by the peer at that edge. The bound charges the tree latency to
 neither end, because the peer's clock reaches it through the chip's tree as
 ours does. The chip's reset must therefore assert against the same clock
-edges that the block and its peers see. The
+edges that the block and its peers see, and reach ``rst_n`` no later than
+294.5 ps (``kvb``) or 167.5 ps (``kvb9600``) after the edge of ``clk`` at
+its source, and ``presetn`` no later than 5.7 ns after that of ``pclk``.
+Those are the bounds' slacks in sign-off (runs signoff-9 and
+kvb9600-signoff-2, Rundu-KVB specification, section Reset bounds). The
 complete list of outcomes, including APB accesses cut by a short core reset,
 is in the interface document (Rundu-KVB interface, section Clocks and
 resets).

@@ -849,6 +849,29 @@ speed grades:
 * Hold from a reset pin is false into the synchronizers and into the
   handshake outputs, because the pin asserts asynchronously to both.
 
+The bound's slack in sign-off is what it asks of the chip: the reset may
+reach the pin that much later than the clock's edge at its source and still
+assert every handshake output before the peer's next edge.
+
+.. list-table:: Latest arrival of a reset at its pin after the clock's source edge
+   :header-rows: 1
+
+   * - grade
+     - ``rst_n``, into the ``clk`` handshake outputs
+     - ``presetn``, into ``apb_ready``
+     - run
+   * - ``kvb``
+     - 294.5 ps (``axi_rready`` at SS)
+     - 5.83 ns
+     - signoff-9
+   * - ``kvb9600``
+     - 167.5 ps (``axi_rready`` at SS)
+     - 5.76 ns
+     - kvb9600-signoff-2
+
+The ``presetn`` figures are the worst setup slack of ``apb_ready`` in sign-off,
+which also covers its path from the register before it.
+
 Until release 1.2 the reset pins' input delay counted from the mean clock
 arrival at the registers (a reference register's tree latency), as the port
 budgets do. Into the handshake outputs the timer then charged that latency at

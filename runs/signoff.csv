@@ -16,16 +16,16 @@ kvb,timed_endpoints,116331
 kvb,wire_length_um,760502
 kvb9600,bench_page_cycles,128
 kvb9600,bench_page_cycles_slow_score,149.7
-kvb9600,cell_area_um2,11592.4
+kvb9600,cell_area_um2,11302
 kvb9600,core_area_um2,50441
 kvb9600,die_area_um2,52633.8
 kvb9600,excepted_endpoints,44585
 kvb9600,exceptions,16
-kvb9600,hold_slack_ns,0.01096
+kvb9600,hold_slack_ns,0.002923
 kvb9600,max_delays_ns,10.833
 kvb9600,period_ns,0.833
-kvb9600,power_mw,108.4
-kvb9600,setup_slack_ns,0.0361
+kvb9600,power_mw,105.637
+kvb9600,setup_slack_ns,0.026061
 kvb9600,synth_cells,45047
 kvb9600,timed_endpoints,116331
-kvb9600,wire_length_um,764552
+kvb9600,wire_length_um,758596
