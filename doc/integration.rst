@@ -545,32 +545,34 @@ same RTL, so it is a drop-in replacement for ``kvb`` at the faster clock.
      - arrival for the port budgets (ps)
    * - ``clk``
      - SS
-     - 245.5
-     - 205.7 to 257.7
-     - 52.0
-     - 258.4
+     - 243.1
+     - 212.1 to 256.4
+     - 44.3
+     - 256.8
    * - ``clk``
      - FF
-     - 147.2
-     - 119.4 to 160.3
-     - 40.9
-     - 157.8
+     - 148.3
+     - 128.8 to 158.9
+     - 30.1
+     - 160.0
    * - ``pclk``
      - SS
-     - 50.9
-     - 50.3 to 51.4
+     - 46.3
+     - 45.7 to 46.8
      - 1.1
-     - 70.2
+     - 67.7
    * - ``pclk``
      - FF
-     - 30.9
-     - 30.4 to 31.5
-     - 1.1
-     - 40.6
+     - 28.6
+     - 28.1 to 29.4
+     - 1.3
+     - 39.4
 
 The macros' power for IR scales with the clock: 4.5 mW for each bank, 1.69 mW
 for the state macro and 1.13 mW for the page list. With the cells at the
-workload's activity the block draws 108.4 mW at SS (96.5 mW for ``kvb``).
+workload's activity the block draws 105.6 mW at SS (96.5 mW for ``kvb``),
+75.8 mW of it in the macros. Some 36,000 of its cells are of regular
+threshold, where setup allowed, and 491 of super-low threshold.
 
 .. list-table:: Static IR drop of ``kvb9600`` at SS, ideal supply at the M9 pins
    :header-rows: 1
@@ -583,9 +585,10 @@ workload's activity the block draws 108.4 mW at SS (96.5 mW for ``kvb``).
      - 8.12
    * - ``VSS``
      - 1.26
-     - 7.97
+     - 7.96
 
-These figures are from run kvb9600-signoff-1 (runs/kvb9600-signoff-1.rst).
+These figures are from run kvb9600-signoff-2 (runs/kvb9600-signoff-2.rst), on
+the layout of release 2.1.
 The hand-off views of ``kvb9600`` come from ``make GRADE=kvb9600 views`` and
 land in ``build/kvb9600/views/``, and its deliverables from ``make
 GRADE=kvb9600 handoff`` in ``build/kvb9600/handoff/``. Their file names are

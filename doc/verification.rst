@@ -94,9 +94,10 @@ grade (below), which runs the bench with a monitor added. ``test=workload``
 printed ``FIGURE page_cycles`` 128.0 and ``test=slow_score`` 149.7 on both.
 Coverage and mutants judge the RTL and the bench, which the grades share, so
 the landing checks of CI run them with ``kvb`` only. The whole sign-off of
-``kvb9600`` (run kvb9600-signoff-1, runs/kvb9600-signoff-1.rst) ran them too,
-with the bench at 0.833 ns: bench 15 of 15, gate-level simulation 22 of 22,
-coverage and mutants as for ``kvb``.
+``kvb9600`` (runs kvb9600-signoff-1 and kvb9600-signoff-2, the layouts of
+releases 2.0 and 2.1) ran them too, with the bench at 0.833 ns: bench 15 of
+15, gate-level simulation 22 of 22 on each final netlist, the second with
+36,000 regular-threshold cells, coverage and mutants as for ``kvb``.
 
 Returns outside the contract
 ----------------------------
@@ -525,7 +526,8 @@ the other checks were not.
 
 For ``kvb9600`` the eleven runs named here were made at 0.833 ns by ``make
 GRADE=kvb9600 bench``, inside the return spacing check, and by the sign-off
-bench and gate-level checks of run kvb9600-signoff-1, all passing. The return
+bench and gate-level checks of runs kvb9600-signoff-1 and kvb9600-signoff-2,
+all passing. The return
 spacing monitor is bound inside ``kvb_softmax``, so it is a check of its own
 and not part of the locked bench.
 

@@ -469,3 +469,43 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      -
      -
+   * - `kvb9600 P1 to P3 <kvb9600-area-power.rst>`_, placement recovery and the scan enable's tree
+     - 2026-12-21
+     - 5ac13b8 and trials
+     - detailed placement and tree stage
+     - +25.6 (placement, P3)
+     - 0
+     -
+     - 0 at global route (P3)
+     -
+     - 23,848 (P3, utilization 46.89%)
+   * - `kvb9600 C1 <kvb9600-area-power.rst>`_, P3, own macro feeds, hold margins by path class, spare hold buffers out
+     - 2026-12-21
+     - trial
+     - GDS
+     - +37.2 (flow)
+     - 0
+     - +7.4 (FF, flow)
+     - 0 congested cells
+     - router 0 markers
+     - 24,645 (2,861 hold buffers, 5.2%)
+   * - `kvb9600 H6, V2 and P4 <kvb9600-area-power.rst>`_, macros a level up, swap at the tree stage, longer lane cap
+     - 2026-12-21
+     - trials
+     - global route, stopped
+     - +30.6, +29.5 and +11.5
+     -
+     -
+     - 2, 1 and 1 congested cells
+     -
+     -
+   * - `kvb9600-signoff-2 <kvb9600-signoff-2.rst>`_, ``make GRADE=kvb9600 signoff-grade SIGNOFF_FLAGS=--record``
+     - 2026-12-21
+     - 4b0f8de
+     - GDS, SIGNOFF PASS (28 passed), record written; own checks pass
+     - +26.1
+     - 0
+     - +2.9
+     - 0 congested cells at global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,302 (sign-off cell area; 2,322 hold buffers, 4.3%)

@@ -351,8 +351,9 @@ the final database (``make hold_buffers``), the others where the table says.
    * - V2
      - V1 at the tree stage too, before hold repair, while setup stays at
        35 ps there
-     - 30,000 cells swapped and 2,241 hold buffers at the tree stage, but
-       setup at global route fell to +11.5 ps and one cell congested
+     - 20,000 cells swapped and 2,726 hold buffers put in at the tree stage
+       (3,550 without), setup +29.5 ps at global route, but one congested
+       cell at (66.1, 54.2) um, at the seam of the west V banks
      - no
    * - V3
      - only the registers, inverters and buffers that launch into the
@@ -364,7 +365,8 @@ the final database (``make hold_buffers``), the others where the table says.
      - the cap past the widened lane of the west lower V bank reaches 4 um
        above the bank, over the seam where V2's and H6's congested cells
        sat
-     - one congested cell at (61.0, 54.7) um, in the lane itself
+     - with V2: one congested cell at (61.0, 54.7) um, in the lane itself,
+       and setup +11.5 ps at global route
      - no
    * - V1b
      - V1 before H5b in the ECO stage, so that the buffers which the slower
@@ -473,8 +475,8 @@ kvb9600-signoff-2 signed it off (runs/kvb9600-signoff-2.rst).
 Power stays 2.6 mW over its target after three founded attempts: fewer hold
 pads (H3 to H5b) and regular-threshold cells on the routed layout (V1 and
 V1b), which took 2.8 mW together, leakage from 2.31 to 1.73 mW among it, and
-the swap before hold repair (V2), which left setup at +11.5 ps and a
-congested cell at global route. What limits it is in the
+the swap before hold repair (V2), which left a congested cell at global
+route in both placements that it was tried on. What limits it is in the
 first table: 75.8 mW of the 108.4 are the macros, fixed by the
 specification's figures and by the banks' clock energy on a clock that the
 RTL does not gate, and 8.8 mW are the registers' clock pins. The miss stands

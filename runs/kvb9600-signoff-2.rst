@@ -86,3 +86,114 @@ where the flow foresaw 10.4 ps after it. Sign-off times those port paths
 about 3 to 7 ps worse than the flow, as the record of the hold margin found
 for port paths (up to 9.37 ps). The command's record check was not applicable
 in this run, which wrote the figures to runs/signoff.csv.
+
+Hold buffers and power by part
+------------------------------
+
+``make GRADE=kvb9600 hold_buffers`` on the final database, and
+``make GRADE=kvb9600 hold_paths`` for the slack that each padded pin would
+have without its chain (the kinds as in runs/kvb9600-area-power.rst, margin
+4.7 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - hold buffers
+     - pins
+     - short without the chain
+     - within the margin
+     - spare
+   * - macro input
+     - 1,852
+     - 1,852
+     - 1,631
+     - 121
+     - 100
+   * - flop data input
+     - 449
+     - 398
+     - 396
+     - 2
+     - 0
+   * - scan link
+     - 19
+     - 19
+     - 15
+     - 1
+     - 3
+   * - other
+     - 2
+     - 2
+     - 2
+     - 0
+     - 0
+
+Of the 2,322 buffers 1,873 are of regular threshold: the ECO's swap took
+the hold cells with slack too. The flop data inputs that stay padded are
+input ports' paths (``axi_rdata``, ``score_data``, ``desc_data``), about
+one buffer a pin. The macro pins that the table calls spare keep the
+margin but not the margin and 1 ps with both wires of their buffer taken
+off, which the ECO asks.
+
+``make GRADE=kvb9600 power_split`` on this run's activity, in mW at SS. The
+command adds 38.82 mW of fixed macro power to these 66.19 mW, and counts the
+macros' output pins, for its 105.64 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - internal
+     - switching
+     - leakage
+     - total
+     - release 2.0
+   * - macros, Liberty
+     - 35.64
+     - 0.00
+     - 1.29
+     - 36.93
+     - 36.93
+   * - clock network
+     - 10.55
+     - 3.16
+     - 0.12
+     - 13.83
+     - 14.59
+   * - of which register clock pins
+     - 8.26
+     - 0.00
+     - 0.00
+     - 8.26
+     - 8.80
+   * - registers, other pins
+     - 4.73
+     - 2.15
+     - 0.13
+     - 7.01
+     - 7.92
+   * - logic
+     - 1.49
+     - 6.41
+     - 0.19
+     - 8.09
+     - 8.74
+   * - hold buffers
+     - 0.10
+     - 0.23
+     - 0.00
+     - 0.33
+     - 0.72
+   * - spare cells and ties
+     - 0.00
+     - 0.00
+     - 0.01
+     - 0.01
+     - 0.01
+
+The worst paths of each class, mode and corner are in
+runs/kvb9600-signoff-2-paths.rst (``flow/worst_paths.py``), and the routed
+layout in doc/layout_routed_kvb9600.png (``make GRADE=kvb9600
+doc_picture_routed``). ``make GRADE=kvb9600 handoff
+HANDOFF_RUN=kvb9600-signoff-2`` collected 35 files with no problem.
