@@ -509,3 +509,23 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells at global route
      - 0 judged (110 of 546 windows); router 0 markers
      - 11,302 (sign-off cell area; 2,322 hold buffers, 4.3%)
+   * - ci at 1dd8bbd, ``.ci/run`` in a fresh clone
+     - 2026-12-21
+     - 1dd8bbd
+     - 15 passed, 0 failed in 11 min 48 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `drc-windows <drc-windows.rst>`_, sign-off drc with further seeds on both final layouts
+     - 2026-12-21
+     - b44aa97 and later
+     - drc only, every run passes
+     -
+     -
+     -
+     -
+     - 0 in 348 of 546 windows (``kvb``, 13 runs) and 174 of 546 (``kvb9600``, 2 runs)
+     -
