@@ -66,9 +66,10 @@ check_gate_sim = $(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify $(2)
 PRE_GLOBAL_ROUTE_TCL := tools/trunk_layers.tcl
 PRE_DETAIL_ROUTE_TCL := tools/trunk_layers.tcl
 
-# Registers whose next state differs between two synthesis netlists, by the
-# checker's diagnosis of a register-by-register comparison: $(call changed_registers,RELEASE,NEW,LIST).
-# It must find a difference (exit 1); any other outcome stops the build.
+# Registers whose next state differs between two synthesis netlists, by one
+# sweep of the checker over every point of a register-by-register comparison,
+# held to a committed list: $(call changed_registers,RELEASE,NEW,LIST). The
+# sweep must find a difference (exit 1) or leave points undecided (exit 2).
 define changed_registers
 @echo "registers changed from $(1) to $(2), log in $(EQUIV_ROOT)/changed/eqcheck.log"
 @rm -rf $(EQUIV_ROOT)/changed && mkdir -p $(EQUIV_ROOT)/changed/in
@@ -76,6 +77,6 @@ define changed_registers
 @sed -e 's|@TOP@|$(TOP)|' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' \
   -e 's|@THREADS@|$(TOOL_THREADS)|' tools/changed_registers.yaml > $(EQUIV_ROOT)/changed/job.yaml
 @cd $(EQUIV_ROOT)/changed && { $(EQUIV_RUN) > run.log 2>&1; status=$$?; }; \
-  [ $$status -eq 1 ] || { tail -n 20 $(EQUIV_ROOT)/changed/run.log; echo "changed_registers: exit $$status"; exit 1; }
-@python3 tools/changed_registers.py $(EQUIV_ROOT)/changed/report.json --out $(3)
+  [ $$status -eq 1 ] || [ $$status -eq 2 ] || { tail -n 20 $(EQUIV_ROOT)/changed/run.log; echo "changed_registers: exit $$status"; exit 1; }
+@python3 tools/changed_registers.py $(EQUIV_ROOT)/changed/report.json --list $(3)
 endef
