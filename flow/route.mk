@@ -62,7 +62,7 @@ GLOBAL_ROUTE_FROM := 5_spares
 endif
 
 .PHONY: clock_tree global_route detail_route eco final gds route_picture route signoff-route hold_buffers hold_paths \
-  power_split paths drc_windows
+  power_split paths drc_windows drc_die drc_stock case_drc_die
 
 clock_tree: $(LAYOUT)/5_cts.odb
 global_route: $(LAYOUT)/6_global_route.odb
@@ -147,6 +147,52 @@ PATHS_SDC ?= constraints/kvb.sdc
 paths: flow/path_classes.tcl
 	$(call layout_run,$(PNR),flow/path_classes.tcl,paths_$(PATHS_STAGE),PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=$(PATHS_SDC))
 	@grep '^paths:' $(LAYOUT_LOGS)/paths_$(PATHS_STAGE).log
+
+# Whole-die DRC with the flow's KLayout deck, in tiles side by side. It
+# stands in for the windows that sign-off's sampled drc check leaves out
+# (signoff/pending, row drc-windows). A rule counts as stock where the
+# stock flow's own design breaks it (make drc_stock), or where sign-off's
+# drc check marked it in windows that it passed (DRC_SIGNOFF_RUNS, run
+# folders of this layout).
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_JOBS ?= 6
+DRC_DIE ?= $(LAYOUT)/drc_die
+DRC_SIGNOFF_RUNS ?= $(BUILD)/signoff/$(GRADE)
+DRC_STOCK := $(BUILD)/drc_stock
+drc_die: $(FINAL_GDS) drc_stock
+	@$(PYTHON_EXE) flow/drc_die.py $(FINAL_GDS) --deck $(DRC_DECK) --out $(DRC_DIE) --jobs $(DRC_JOBS) \
+	  --stock $$(cat $(DRC_STOCK)/rules.txt) --signoff-runs $(DRC_SIGNOFF_RUNS) > $(DRC_DIE).log 2>&1; \
+	  status=$$?; grep -v ': tile [0-9]*:' $(DRC_DIE).log; echo "drc_die: tiles in $(DRC_DIE).log"; exit $$status
+
+# The stock flow's own design, gcd, to GDS, and the rules that the deck marks
+# in it. The deck's run is kept while the clip and the deck are unchanged.
+DRC_STOCK_GDS := $(DRC_STOCK)/results/asap7/gcd/base/6_final.gds
+$(DRC_STOCK_GDS):
+	@rm -rf $(DRC_STOCK) && mkdir -p $(DRC_STOCK)
+	@$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(abspath $(DRC_STOCK)) NUM_CORES=4 > $(DRC_STOCK)/gcd.log 2>&1 || { tail -n 20 $(DRC_STOCK)/gcd.log; exit 1; }
+drc_stock: $(DRC_STOCK_GDS)
+	@$(PYTHON_EXE) flow/drc_die.py $(DRC_STOCK_GDS) --deck $(DRC_DECK) --out $(DRC_STOCK)/drc --tiles 1 1 \
+	  --halo-um 0 --jobs 1 --reference --rules-out $(DRC_STOCK)/rules.txt > $(DRC_STOCK)/drc.log 2>&1 \
+	  || { cat $(DRC_STOCK)/drc.log; rm -f $(DRC_STOCK)/rules.txt; exit 1; }
+	@echo "drc_stock: rules that the stock flow's gcd breaks: $$(tr '\n' ' ' < $(DRC_STOCK)/rules.txt)"
+
+# The check seen to fail: a clip of the final GDS with an M1 bar of half the
+# rule's width is failed on M1.W.1, and the same clip without it has no such marker
+case_drc_die: $(FINAL_GDS) drc_stock
+	@mkdir -p $(LAYOUT)/cases
+	@$(PYTHON_EXE) flow/drc_case.py $(FINAL_GDS) $(LAYOUT)/cases/drc_clean.gds --clean
+	@$(PYTHON_EXE) flow/drc_case.py $(FINAL_GDS) $(LAYOUT)/cases/drc_bad.gds
+	@for kind in clean bad; do \
+	  $(PYTHON_EXE) flow/drc_die.py $(LAYOUT)/cases/drc_$$kind.gds --deck $(DRC_DECK) --out $(LAYOUT)/cases/drc_$$kind \
+	    --tiles 1 1 --halo-um 0 --jobs 1 --stock $$(cat $(DRC_STOCK)/rules.txt) > $(LAYOUT)/cases/drc_$$kind.log 2>&1; \
+	  echo $$? > $(LAYOUT)/cases/drc_$$kind.status; \
+	done
+	@grep -q 'tiles read' $(LAYOUT)/cases/drc_clean.log || { echo "case_drc_die: the clean clip's run ended early"; exit 1; }
+	@! grep -q '^drc_die: M1.W.1 ' $(LAYOUT)/cases/drc_clean.log || { echo "case_drc_die: the clean clip has M1.W.1"; exit 1; }
+	@grep '^drc_die: M1.W.1 .*FAIL' $(LAYOUT)/cases/drc_bad.log || { echo "case_drc_die: the bar was not failed"; exit 1; }
+	@[ "$$(cat $(LAYOUT)/cases/drc_bad.status)" = 1 ] || { echo "case_drc_die: the bad clip's run did not fail"; exit 1; }
+	@echo "case_drc_die: the clip with the bar failed on M1.W.1 as it must"
 
 # Windows that sampled DRC runs judged, each run in a folder of its own:
 # make drc_windows DRC_RUNS="build/signoff/GRADE build/signoff-drc-2 ..."
