@@ -123,7 +123,9 @@ numbers = r"-?\d+(?:\.\d+)?(?:e-?\d+)?"
 
 
 def markers(report):
-    """(rule, centre x, centre y) of each marker in a KLayout report database, in um"""
+    """(rule, centre x, centre y) of each marker in a KLayout report database, in um and in the
+    top cell's frame. The deck runs hierarchically, so a marker may be given in a child cell's
+    frame, and counts once for each placement of that cell that the report lists."""
     tree = ElementTree.parse(report)
     # A rule that the deck outputs under a blank name is named by the first
     # word of its description
@@ -133,18 +135,40 @@ def markers(report):
         if name is not None:
             description = category.findtext("description") or ""
             names[name] = name.strip("'\" ") or description.split(":", 1)[0].strip() or "(unnamed)"
+    # Placements of each cell in its parents
+    references = {}
+    cells = tree.getroot().find("cells")
+    for cell in (cells if cells is not None else []):
+        name = cell.findtext("name")
+        variant = cell.findtext("variant") or ""
+        key = f"{name}:{variant}" if variant else name
+        references[key] = [(ref.findtext("parent"), klayout.db.DCplxTrans.from_s(ref.findtext("trans")))
+                           for ref in cell.iter("ref")]
+
+    def frames(cell, depth=0):
+        if depth > 64:
+            raise ValueError(f"cell references nest too deep in {report}")
+        if cell not in references:
+            raise ValueError(f"a marker in cell {cell}, which the report does not list, in {report}")
+        if not references[cell]:
+            return [klayout.db.DCplxTrans()]
+        return [trans * placement for parent, placement in references[cell] for trans in frames(parent, depth + 1)]
+
     found = []
     for item in tree.getroot().iter("item"):
         category = item.findtext("category")
+        cell = item.findtext("cell")
         values = [value.text or "" for value in item.iter("value")]
-        if category is None or not values:
-            raise ValueError(f"an item without a category or a value in {report}")
+        if category is None or cell is None or not values:
+            raise ValueError(f"an item without a category, a cell or a value in {report}")
         points = [float(word) for value in values for word in re.findall(numbers, value.split(":", 1)[-1])]
         if len(points) < 2 or len(points) % 2:
             raise ValueError(f"a marker that gives no points in {report}: {values[0][:80]}")
-        xs, ys = points[0::2], points[1::2]
         name = names.get(category.strip("'\""), category.strip("'\" ") or "(unnamed)")
-        found.append((name, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+        for trans in frames(cell):
+            placed = [trans * klayout.db.DPoint(x, y) for x, y in zip(points[0::2], points[1::2])]
+            xs, ys = [point.x for point in placed], [point.y for point in placed]
+            found.append((name, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
     return found
 
 
