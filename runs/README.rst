@@ -529,3 +529,25 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      - 0 in 348 of 546 windows (``kvb``, 13 runs) and 174 of 546 (``kvb9600``, 2 runs)
      -
+   * - `drc-die <drc-windows.rst>`_, ``make drc_die``: the flow's deck on the whole die of both final layouts, in 36 tiles
+     - 2026-12-21
+     - e34506a
+     - own whole-die DRC, PASS on both
+     -
+     -
+     -
+     -
+     - 0 markers outside the stock rules in 546 of 546 windows, both layouts
+     -
+   * - `release-2.1 <release-2.1.rst>`_, ``make signoff SIGNOFF_FLAGS=--release``, both grades
+     - 2026-12-21
+     - 36f1946
+     - GDS of both grades, SIGNOFF PASS under the release bars (``kvb`` 29
+       passed with frozen judged, ``kvb9600`` 28 passed), record compared (17
+       of 17 each), every own check passing on both, exit 0
+     - +25.8 (``kvb``), +26.1 (``kvb9600``)
+     - 0
+     - +11.8, +2.9
+     - 0 congested cells
+     - 0 in 110 of 546 windows each (sampled)
+     - 11,534 and 11,302 (sign-off cell area)
