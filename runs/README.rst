@@ -551,3 +551,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 0 congested cells
      - 0 in 110 of 546 windows each (sampled)
      - 11,534 and 11,302 (sign-off cell area)
+   * - ci at 6b7b62f, ``.ci/run`` in a fresh clone with an empty ``HOME``
+     - 2026-12-21
+     - 6b7b62f
+     - 15 passed, 0 failed in 29 min 37 s
+     -
+     -
+     -
+     -
+     -
+     -
