@@ -46,6 +46,7 @@ endif
 -include model/model.mk
 -include checks/checks.mk
 -include flow/exceptions.mk
+-include checks/reset_min.mk
 
 EARLY_INPUT ?= $(SYNTH_OUT)/synth.v
 FINAL_DEF ?= $(SYNTH_OUT)/final.def
@@ -184,9 +185,10 @@ model-test:
 # for that grade, the others for kvb. The steps on the placed design take the layout as it is (make -o), so that
 # a layout that failed is not built again by each of them.
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := model-test lint check-reset-rtl check-return-spacing-directed kvb9600/check-return-spacing-directed \
-  signoff-landing detail_place kvb9600/signoff-landing kvb9600/detail_place
-CI_PLACED_STEPS := equiv-placed early-placed check_floorplan kvb9600/equiv-placed kvb9600/early-placed kvb9600/check_floorplan
+CI_STEPS := model-test lint check-reset-rtl check-reset-min-rtl case-reset-min check-return-spacing-directed \
+  kvb9600/check-return-spacing-directed signoff-landing detail_place kvb9600/signoff-landing kvb9600/detail_place
+CI_PLACED_STEPS := equiv-placed early-placed check_floorplan check-reset-min-synth kvb9600/equiv-placed \
+  kvb9600/early-placed kvb9600/check_floorplan kvb9600/check-reset-min-synth
 layout_kept = -o $(BUILD)/$(1)/1_floorplan.odb -o $(BUILD)/$(1)/4_place_detail.odb
 
 ci:

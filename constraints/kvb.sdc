@@ -192,13 +192,15 @@ set_false_path -hold -from [get_ports presetn] -to $presetn_sync
 
 # Handshake outputs gated by the raw resets
 set core_handshake_outputs [get_ports {axi_arvalid axi_rready desc_ready score_ready k_valid v_valid rescale_valid}]
-# Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the
-# logic behind it is in reset. The reset asserts against the peer's clock edge, and the peer's clock arrives
-# through the chip's tree as ours does, so the tree latency is charged to neither end. The bound is one period
-# from the pin, less the port's output budget and the setup uncertainty, which the output delay and the clock
-# bring in. A reset that asserts a full cycle before an edge is then seen by the peer at that edge.
+# Each handshake output is ANDed with its domain's reset pin and synchronized reset, so no transfer is offered
+# or accepted while the logic behind it is in reset. The reset asserts against the peer's clock edge, and the
+# peer's clock arrives through the chip's tree as ours does, so the tree latency is charged to neither end. The
+# bound is one period from the pin, less the port's output budget and the setup uncertainty, which the output
+# delay and the clock bring in. A reset that asserts a full cycle before an edge is then seen by the peer at
+# that edge.
 set_max_delay -from [get_ports rst_n] -to $core_handshake_outputs $clk_period
-# The reset asserts asynchronously to the peer, so the path has no hold relation.
+# The reset asserts asynchronously to the peer, so the path has no hold relation. Its release reaches no output,
+# because the synchronized reset in the same AND is low when the pin rises.
 set_false_path -hold -from [get_ports rst_n] -to $core_handshake_outputs
 # As above for the APB slave in pclk.
 set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period

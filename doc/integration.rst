@@ -280,18 +280,25 @@ value engines with ``rst_n``, since it is the ARESETn of the AXI interface.
    * - ``rst_n`` low
      - ``axi_arvalid``, ``axi_rready``, ``desc_ready``, ``score_ready``,
        ``k_valid``, ``v_valid`` and ``rescale_valid`` are low in every cycle
-       in which the pin is low. Reads outstanding on AXI are forgotten, and
+       in which the pin is low, and stay low until the core's synchronized
+       reset has released the logic behind them. Reads outstanding on AXI are forgotten, and
        R beats that still come are dropped. An APB access to any register
        but ``APB_STATUS`` ends after one wait state with ``apb_slverr`` = 1.
        After the release ``desc_ready`` stays low until software sets
        ``CTRL.ENABLE``.
      - The APB slave. ``apb_ready`` keeps working.
    * - ``presetn`` low
-     - ``apb_ready`` is low in every cycle in which the pin is low.
+     - ``apb_ready`` is low in every cycle in which the pin is low, and
+       until the APB slave's synchronized reset has released it.
      - The core, its registers and all AXI and stream traffic.
 
-The handshake outputs follow the reset pin through logic, not through a
-register. That path is bounded in the block to one ``clk`` period less the
+The handshake outputs are ANDed with both the reset pin and the synchronized
+reset of their domain. The pin takes them low in the cycle in which the reset
+asserts, and the synchronized reset keeps them low after a short reset until
+the registers behind them have been cleared. After a reset that exactly two
+edges sample, the outputs are low at the first three edges after the pin
+rises. The path from the pin runs through logic, not through a register, and
+is bounded in the block to one ``clk`` period less the
 output budget and the setup uncertainty (one ``pclk`` period for
 ``apb_ready``), so that a reset asserted a full cycle before the peer's edge
 is seen by the peer at that edge. The bound charges the tree latency to

@@ -33,12 +33,18 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer in its own domain, and ``rst_n``
 also passes one into ``pclk``. The block's state follows the synchronized
-reset, two or three edges after the pin. The handshake outputs follow the pin
-itself: ``axi_arvalid``, ``axi_rready``, ``desc_ready``, ``score_ready``,
-``k_valid``, ``v_valid`` and ``rescale_valid`` are low in every cycle in which
-``rst_n`` is low, and ``apb_ready`` is low in every cycle in which ``presetn``
-is low. No port therefore offers or accepts a transfer while the logic behind
-it is in reset.
+reset, two or three edges after the pin. The handshake outputs are held low by
+both the pin and the synchronized reset of their domain. ``axi_arvalid``,
+``axi_rready``, ``desc_ready``, ``score_ready``, ``k_valid``, ``v_valid`` and
+``rescale_valid`` are low in every cycle in which ``rst_n`` or the core's
+synchronized reset is low, and ``apb_ready`` is low in every cycle in which
+``presetn`` or the APB slave's synchronized reset is low. The pin takes them
+low in the cycle in which the reset asserts, and the synchronized reset keeps
+them low until the registers behind them have been cleared, even when the pin
+has already risen again. After a reset that exactly two edges sample, for
+example, the outputs stay low at the first three edges after the pin rises.
+No port therefore offers or accepts a transfer while the logic behind it is
+in reset.
 
 A core reset (``rst_n`` alone) clears the page list, the ring, every context,
 the softmax state pipeline (not the state macro's contents), all core

@@ -455,10 +455,15 @@ Every flop has a synchronous reset or none. ``rst_n`` and ``presetn`` are
 asynchronous at the pins, and each passes a two-flop synchronizer in its own
 domain before use, and ``rst_n`` also passes one into ``pclk``. The block's
 state follows the synchronized reset, two or three edges after the pin. The
-handshake outputs of each domain are also ANDed with that domain's raw reset
-pin, so that no port offers or accepts a transfer from the cycle in which its
-reset asserts. That path from the pin is bounded by a maximum delay in the
-constraints (section Timing exceptions, Reset bounds).
+handshake outputs of each domain are ANDed with both that domain's raw reset
+pin and its synchronized reset. The pin takes them low from the cycle in which
+the reset asserts, and the synchronized reset keeps them low until the
+registers behind them have been cleared, so that no port offers or accepts a
+transfer while the logic behind it is in reset, however few edges sampled the
+pin. The path from the pin is bounded by a maximum delay in the constraints
+(section Timing exceptions, Reset bounds). The path from the synchronizer's
+second flop to the outputs is an ordinary register-to-output path under the
+port budgets.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -628,12 +633,12 @@ builds from these files, and ``make signoff`` runs ``check_exceptions`` on it.
      - setup
      - 7
      - 7
-     - Each handshake output is ANDed with its domain's reset pin, so no transfer is offered or accepted while the logic behind it is in reset. The reset asserts against the peer's clock edge, and the peer's clock arrives through the chip's tree as ours does, so the tree latency is charged to neither end. The bound is one period from the pin, less the port's output budget and the setup uncertainty, which the output delay and the clock bring in. A reset that asserts a full cycle before an edge is then seen by the peer at that edge.
+     - Each handshake output is ANDed with its domain's reset pin and synchronized reset, so no transfer is offered or accepted while the logic behind it is in reset. The reset asserts against the peer's clock edge, and the peer's clock arrives through the chip's tree as ours does, so the tree latency is charged to neither end. The bound is one period from the pin, less the port's output budget and the setup uncertainty, which the output delay and the clock bring in. A reset that asserts a full cycle before an edge is then seen by the peer at that edge.
    * - ``set_false_path -hold -from [get_ports rst_n] -to $core_handshake_outputs``
      - hold
      - 7
      - 7
-     - The reset asserts asynchronously to the peer, so the path has no hold relation.
+     - The reset asserts asynchronously to the peer, so the path has no hold relation. Its release reaches no output, because the synchronized reset in the same AND is low when the pin rises.
    * - ``set_max_delay -from [get_ports presetn] -to [get_ports apb_ready] $pclk_period``
      - setup
      - 1
@@ -748,14 +753,17 @@ Paths behind the exceptions
        the AND with its raw reset pin
      - The pin asserts asynchronously, against the peer's edge, and holds the
        output low until the synchronized reset has taken over. Its release
-       reaches no output, because the synchronized reset keeps every valid
-       and ready low for two or three edges after it. The bound of one
-       period is a setup check from the pin (section Reset bounds), and hold
-       has no edge to be held against.
+       reaches no output, because the same AND also takes the synchronized
+       reset, which is low when the pin rises and keeps every valid and
+       ready low for two or three edges after it. The bound of one period is
+       a setup check from the pin (section Reset bounds), and hold has no
+       edge to be held against.
      - Every bench run checks that no handshake output is high while its
        reset pin is low or in the two edges after it rises, and
        ``test=core_reset``, ``test=apb_reset`` and ``test=review`` pulse the
-       resets in mid-traffic.
+       resets in mid-traffic. The directed bench ``kvb_reset_min_tb`` holds
+       each reset for exactly two sampling edges and checks the outputs at
+       the first three edges after the pin rises.
 
 Four of the hold false paths lie inside one clock: those of the reset pins
 into ``u_reset_sync`` and ``u_apb.u_presetn_sync``, and those of ``rst_n``
@@ -763,7 +771,8 @@ into the ``clk`` handshake outputs and of ``presetn`` into ``apb_ready``. The
 proof of the first two is the reset scheme that the crossings check finds in
 the netlist, and no bench assertion covers them, because a simulation cannot
 show metastability. The last two are covered by the bench assertion on the
-handshake outputs around each reset. There is no multicycle path, and every
+handshake outputs around each reset and by the directed bench of the
+shortest resets. There is no multicycle path, and every
 other exception is between the clocks or in ``shift`` only.
 
 Narrowing
@@ -1338,7 +1347,7 @@ Outside drivers are BUFx2_ASAP7_75t_L. Port budgets count from the mean clock
 arrival at the registers, so the tree's insertion delay is not charged to
 them. Every output comes straight from a register placed at its edge and every
 input goes straight into one. The exceptions are the handshake outputs, which
-also pass the AND with the raw reset pin, and a ready or valid input that
+also pass the AND with the raw and the synchronized reset, and a ready or valid input that
 feeds a little logic before its register.
 
 Speed grades

@@ -348,6 +348,55 @@ in Verilator 5.046, the simulator of the sign-off command, at both periods
 with the same closest pair, and fails there on the three-register copy at
 0.937 ns with the same 334 rows.
 
+Resets of the minimum width
+---------------------------
+
+The locked bench never holds ``rst_n`` for fewer than six ``clk`` edges or
+``presetn`` for fewer than five ``pclk`` periods. The interface allows two
+of each, so a directed bench of its own (``tb/kvb_reset_min_tb.sv``, top
+``kvb_reset_min_tb``) applies resets that exactly two edges sample. It
+checks for itself that exactly two edges saw each pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it does
+     - what it checks
+   * - ``+part=core``
+     - six trials in mid-traffic. Each waits for an edge where a K or V
+       beat, a waiting AR or a rescale row is showing, drops ``rst_n`` 0.10
+       to 0.80 periods after it for 2.05 to 2.60 periods, and offers a
+       descriptor from the start of the reset.
+     - every handshake output is low while ``rst_n`` is low and at the first
+       three edges after it rises, and no descriptor is taken there. The
+       held descriptor's pass then streams, and a last run of three pages
+       retires with ``STATUS`` idle.
+   * - ``+part=apb``
+     - ten trials of a ``presetn`` pulse of 2.15 periods that falls 0.15 to
+       3.60 periods into the access phase of a ``CREDITS`` read, with a
+       ``CONFIG`` read set up at the first or second edge of the reset.
+     - the ``CONFIG`` read returns 0x00000208 with ``apb_slverr`` = 0, and
+       a later ``CREDITS`` read is normal.
+
+``make check-reset-min-rtl`` runs both parts on the RTL,
+``check-reset-min-synth`` on the synthesized netlist and
+``check-reset-min-netlist`` on the final one, each with the first clock's
+period of the grade. ``make case-reset-min`` gates the seven ``clk``
+handshake outputs by the pin alone and ``apb_ready`` by ``ready`` and
+``presetn`` alone, in a copy of the RTL, and passes only when each part
+fails there for its own reason. On that gating, which the RTL had before
+the outputs also took the synchronized resets, every core trial saw
+``axi_rready``, ``score_ready``, ``k_valid`` and ``v_valid`` high at the
+first edge after ``rst_n`` rose, and three APB trials ended the ``CONFIG``
+read in its first access cycle with the ``CREDITS`` value (0x00101010).
+
+The sign-off command's bench check runs the bench of ``design.json`` alone.
+The directed bench is named in the sign-off configurations as an extra
+bench, which counts for coverage and mutants but is not run by the bench or
+gate-level checks, so the make targets above stand in for those and run in
+CI and in ``make signoff`` (signoff/pending, row reset-min-bench).
+
 Coverage
 --------
 

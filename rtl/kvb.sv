@@ -87,6 +87,7 @@ module kvb
 
   logic                                core_reset;
   logic                                rst_n_sync;
+  logic                                port_enable;
 
   // APB side
   logic                                request;
@@ -606,15 +607,18 @@ module kvb
     end
   end
 
-  // Handshake outputs follow the raw reset pin, because the synchronized reset
-  // reaches the registers two or three edges late.
-  assign axi_arvalid = axi_arvalid_q && rst_n;
-  assign axi_rready = axi_rready_q && rst_n;
-  assign desc_ready = desc_ready_port && rst_n;
-  assign score_ready = score_ready_q && rst_n;
-  assign k_valid = k_valid_q && rst_n;
-  assign v_valid = v_valid_q && rst_n;
-  assign rescale_valid = rescale_valid_q && rst_n;
+  // Handshake outputs are held low while either the pin or the synchronized
+  // reset is low: the pin takes them low in the cycle in which the reset
+  // asserts, and the synchronized reset keeps them low until the registers
+  // behind them have been cleared, however few edges sampled the pin.
+  assign port_enable = rst_n && rst_n_sync;
+  assign axi_arvalid = axi_arvalid_q && port_enable;
+  assign axi_rready = axi_rready_q && port_enable;
+  assign desc_ready = desc_ready_port && port_enable;
+  assign score_ready = score_ready_q && port_enable;
+  assign k_valid = k_valid_q && port_enable;
+  assign v_valid = v_valid_q && port_enable;
+  assign rescale_valid = rescale_valid_q && port_enable;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -116,6 +116,8 @@ module kvb_apb
     end
   end
 
-  assign apb_ready = ready & presetn;
+  // The pin takes apb_ready low as the reset asserts, and the synchronized
+  // reset keeps it low until the handshake registers have been cleared.
+  assign apb_ready = ready & presetn & presetn_sync;
 
 endmodule

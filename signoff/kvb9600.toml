@@ -51,6 +51,12 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "registers are 32-bit words, and none has a writable bit above 23"
 
+# Directed bench of the shortest resets, beside the locked one
+[[extra_bench]]
+top = "kvb_reset_min_tb"
+files = ["tb/kvb_reset_min_tb.sv"]
+plusargs = ["+part=core", "+part=apb"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
