@@ -88,10 +88,12 @@ set_timing_derate -late 1.05 -net_delay
 # SRAM macros
 set macros [get_lib_cells -quiet {*/fakeram7_64x256 */fakeregfile_64x64 */fakeram7_256x32}]
 if {[llength $macros]} {
-    # The macros have a typical view only, so their delays and setup checks carry twice the cells' derate.
+    # The macros have a typical view only, so their delays carry twice the cells' derate, and their
+    # setup and hold checks are both lengthened by 10% (the 50 ps hold of the views is timed as 55 ps).
     set_timing_derate -early 0.90 -cell_delay $macros
     set_timing_derate -late 1.10 -cell_delay $macros
     set_timing_derate -late 1.10 -cell_check $macros
+    set_timing_derate -early 1.10 -cell_check $macros
 }
 
 # Port budgets from the mean clock arrival at the registers
