@@ -131,6 +131,7 @@ check-skew: $(addprefix check-skew-,$(SKEW_CORNERS))
 
 check-skew-%:
 	$(call run_check,clock_skew_$*,env $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$* \
+	  CHECK_SDC=constraints/kvb.sdc \
 	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CHECKS_OUT)/clock_skew_$*.tsv $(call openroad_script,checks/clock_skew.tcl))
 
 # Spacing of score returns for one state row
@@ -215,6 +216,7 @@ case-scan: $(CHECKS_OUT)/cells/cells.stamp
 # through eight more buffers
 SMALL_GOOD := $(CASES_OUT)/small_good/small.def
 SMALL_BAD := $(CASES_OUT)/small_bad/small.def
+SMALL_SDC := tests/cases/small_layout/small.sdc
 
 $(SMALL_GOOD) $(SMALL_BAD): tests/cases/small_layout/layout.tcl flow/rules.tcl flow/settings.tcl
 	@mkdir -p $(@D)
@@ -235,10 +237,10 @@ case-small-layout: $(SMALL_GOOD) $(SMALL_BAD)
 	$(call expect_failure,rule_padding_small,env $(CHECK_ENV) CHECK_DEF=$(SMALL_BAD) \
 	  $(call openroad_script,checks/rule_padding.tcl),violations=[1-9])
 	$(call run_check,cases/clock_skew_good,env $(CHECK_ENV) CHECK_CLOCKS=clk CHECK_DEF=$(SMALL_GOOD) CHECK_CORNER=ss \
-	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CASES_OUT)/small_good/clock_skew_ss.tsv \
+	  CHECK_SDC=$(SMALL_SDC) CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CASES_OUT)/small_good/clock_skew_ss.tsv \
 	  $(call openroad_script,checks/clock_skew.tcl))
 	$(call expect_failure,clock_skew,env $(CHECK_ENV) CHECK_CLOCKS=clk CHECK_DEF=$(SMALL_BAD) CHECK_CORNER=ss \
-	  CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CASES_OUT)/small_bad/clock_skew_ss.tsv \
+	  CHECK_SDC=$(SMALL_SDC) CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_TABLE=$(CASES_OUT)/small_bad/clock_skew_ss.tsv \
 	  $(call openroad_script,checks/clock_skew.tcl),skew_ps=)
 	$(call expect_failure,utilization,env $(CHECK_ENV) CHECK_DEF=$(SMALL_BAD) \
 	  CHECK_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) $(call openroad_script,checks/utilization.tcl),pct=)

@@ -24,7 +24,7 @@ proc signal_pin_count {master} {
 
 # Tracks of a layer's preferred direction, sorted; the first one and every
 # reserved_every-th after it are reserved.
-proc preferred_tracks {layer_name} {
+proc layer_tracks {layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   if {$layer eq "NULL"} {
     error "no layer $layer_name"
@@ -41,7 +41,7 @@ proc preferred_tracks {layer_name} {
 
 proc reserved_track_positions {layer_name} {
   global reserved_every
-  set tracks [preferred_tracks $layer_name]
+  set tracks [layer_tracks $layer_name]
   set positions {}
   for {set i 0} {$i < [llength $tracks]} {incr i $reserved_every} {
     lappend positions [lindex $tracks $i]

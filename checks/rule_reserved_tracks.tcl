@@ -11,7 +11,7 @@ source checks/layout.tcl
 set reserved [dict create]
 foreach layer_name $reserved_layers {
   set layer [$tech findLayer $layer_name]
-  if {[catch {set tracks [preferred_tracks $layer_name]} message]} {
+  if {[catch {set tracks [layer_tracks $layer_name]} message]} {
     check_abort $message
   }
   set positions [reserved_track_positions $layer_name]

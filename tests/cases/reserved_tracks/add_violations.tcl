@@ -15,7 +15,7 @@ set core [$block getCoreArea]
 # first nets with no wire yet
 set m6 [$tech findLayer M6]
 set encoder [odb::new_dbWireEncoder]
-foreach y [list [lindex [reserved_track_positions M6] 300] [lindex [preferred_tracks M6] [expr {300 * $reserved_every + 1}]]] {
+foreach y [list [lindex [reserved_track_positions M6] 300] [lindex [layer_tracks M6] [expr {300 * $reserved_every + 1}]]] {
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
       break
