@@ -51,8 +51,12 @@ ECO_REGISTERS := flow/eco_registers.txt
 eco_registers_report: $(SYNTH_OUT)/synth.v $(ECO_START)/synth.v
 	$(call changed_registers,$(ECO_START)/synth.v,$(SYNTH_OUT)/synth.v,$(ECO_REGISTERS))
 
-$(LAYOUT)/eco_cones.tcl: $(SYNTH_OUT)/synth.v $(ECO_REGISTERS) flow/eco_cones.py
-	$(PYTHON_EXE) flow/eco_cones.py --netlist $(SYNTH_OUT)/synth.v --registers $(ECO_REGISTERS) --out $@
+# Output ports whose gating changed (a committed list, flow/eco_outputs.txt)
+ECO_OUTPUTS := flow/eco_outputs.txt
+
+$(LAYOUT)/eco_cones.tcl: $(SYNTH_OUT)/synth.v $(ECO_REGISTERS) $(ECO_OUTPUTS) flow/eco_cones.py
+	$(PYTHON_EXE) flow/eco_cones.py --netlist $(SYNTH_OUT)/synth.v --registers $(ECO_REGISTERS) \
+	  --outputs $(ECO_OUTPUTS) --out $@
 
 # Spare cells, then the patch, each placed into free sites with every cell
 # of the release locked
@@ -84,21 +88,24 @@ frozen_section: $(LAYOUT)/11_eco_patch.odb flow/frozen_section.py
 doc_picture_eco: $(LAYOUT)/final.def flow/eco_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py --def $< --out doc/layout_eco.png
 
-# Release 1.2's final DEF
+# The final DEF
 # An edit for the other grade in a shared RTL file, constraint or script can
 # change the synthesis of a patched cone, and so the ECO, while every proof
 # still passes. The build of kvb therefore stops when its final DEF differs
-# from release 1.2's. A justified change commits the new checksum here with
-# its reason.
-FINAL_DEF_MD5 := 7adbd010fa1c
+# from the checksum below. A justified change commits the new checksum here
+# with its reason. 7952438ab6ee: the ECO also replaces the gating of the
+# seven clk handshake outputs and apb_ready, which now take the synchronized
+# resets too, and the eco_route stage repairs hold against the macros' hold
+# derate (release 1.2's was 7adbd010fa1c).
+FINAL_DEF_MD5 := 7952438ab6ee
 FINAL_DEF_CHECKED := $(LAYOUT)/final_def_checked.txt
 
 define final_def_check
 sum=$$(md5sum < $(1) | cut -c 1-12); \
 if [ "$$sum" != "$(FINAL_DEF_MD5)" ]; then \
-  echo "final_def: $(1) has checksum $$sum, not release 1.2's $(FINAL_DEF_MD5)"; exit 1; \
+  echo "final_def: $(1) has checksum $$sum, not the committed $(FINAL_DEF_MD5)"; exit 1; \
 fi; \
-echo "final_def: $(1) has release 1.2's checksum $$sum"
+echo "final_def: $(1) has the committed checksum $$sum"
 endef
 
 .PHONY: check_final_def case_final_def

@@ -113,6 +113,7 @@ class Netlist:
         self.cells = cells
         self.ranges = {}
         self.inputs = set()
+        self.outputs = set()
         self.instances = {}
         self.alias = {}
         with open(path) as file:
@@ -171,6 +172,8 @@ class Netlist:
                 self.ranges[name] = bits
             if direction == "input":
                 self.inputs.update(self.bit_names(name))
+            elif direction == "output":
+                self.outputs.update(self.bit_names(name))
             if self.take() == ";":
                 break
 
@@ -303,7 +306,6 @@ class Cones:
             return ("constant", kind[-1])
         return None
 
-    # Gates in post-order, so that every gate follows the gates that feed it
     def add_register(self, name):
         if name not in self.netlist.instances:
             fail(f"no register {name} in {self.netlist.path}")
@@ -311,6 +313,19 @@ class Cones:
         if self.cells[register_master]["kind"] != "state" or register_pins.get(DATA_PIN) is None:
             fail(f"{name} ({register_master}) is no register with a connected {DATA_PIN} pin")
         root = self.netlist.find(register_pins[DATA_PIN])
+        count = self.add_cone(root)
+        self.roots.append(("register", name, register_master, root, count))
+
+    # An output port's cone starts at the net on the port
+    def add_output(self, port):
+        if port not in self.netlist.outputs:
+            fail(f"no output port {port} in {self.netlist.path}")
+        root = self.netlist.find(port)
+        count = self.add_cone(root)
+        self.roots.append(("output", port, None, root, count))
+
+    # Gates in post-order, so that every gate follows the gates that feed it
+    def add_cone(self, root):
         before = len(self.gates)
         on_path = set()
         stack = [(root, False)]
@@ -348,7 +363,7 @@ class Cones:
             for pin in self.cells[master]["pins"]:
                 if self.cells[master]["pins"][pin]["direction"] == "INPUT" and pin not in pins:
                     fail(f"the input {gate}/{pin} is not connected")
-        self.roots.append((name, register_master, root, len(self.gates) - before))
+        return len(self.gates) - before
 
 
 # Names in the database: new cells and nets take the prefix eco_
@@ -386,13 +401,18 @@ def write_description(path, netlist_path, cones):
         return internal.get(net, net)
 
     lines = [
-        f"# Fan-in cones of {len(cones.roots)} registers, from {os.path.basename(netlist_path)}, written by flow/eco_cones.py.",
+        f"# Fan-in cones of {len(cones.roots)} registers and output ports, from {os.path.basename(netlist_path)}, "
+        "written by flow/eco_cones.py.",
         "# register NAME MASTER ROOT: the net on the register's D pin",
+        "# output PORT ROOT: the net on the output port",
         "# gate NAME MASTER {PIN NET ..}: a new cell; a NET that no leaf line names is a new net",
         "# leaf NET register|macro INSTANCE PIN, leaf NET port PORT, leaf NET constant 0|1",
     ]
-    for name, master, root, count in cones.roots:
-        lines.append(f"register {tcl_word(name)} {master} {tcl_word(key(root))}")
+    for kind, name, master, root, count in cones.roots:
+        if kind == "register":
+            lines.append(f"register {tcl_word(name)} {master} {tcl_word(key(root))}")
+        else:
+            lines.append(f"output {tcl_word(name)} {tcl_word(key(root))}")
     for gate in cones.gates:
         master, pins = netlist.instances[gate]
         words = []
@@ -411,35 +431,45 @@ def write_description(path, netlist_path, cones):
         file.write("\n".join(lines) + "\n")
 
 
+# Names of a committed list, one a line, with # comments
+def read_names(path, what):
+    with open(path) as file:
+        names = [line.strip() for line in file if line.strip() and not line.startswith("#")]
+    if not names:
+        fail(f"no {what}s in {path}")
+    if len(set(names)) != len(names):
+        fail(f"{path} names a {what} twice")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="flat structural Verilog of the new synthesis")
     parser.add_argument("--registers", required=True, help="register instances, one a line")
+    parser.add_argument("--outputs", help="output ports whose driving logic changed, one a line")
     parser.add_argument("--out", required=True, help="description of the cones, as Tcl lists")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (repeated); the kit's by default")
     args = parser.parse_args()
 
     cells = read_lefs(args.lef or default_lefs())
     netlist = Netlist(args.netlist, cells)
-    with open(args.registers) as file:
-        registers = [line.strip() for line in file if line.strip() and not line.startswith("#")]
-    if not registers:
-        fail(f"no registers in {args.registers}")
-    if len(set(registers)) != len(registers):
-        fail(f"{args.registers} names a register twice")
+    registers = read_names(args.registers, "register")
+    outputs = read_names(args.outputs, "output port") if args.outputs else []
 
     cones = Cones(netlist)
     for name in registers:
         cones.add_register(name.lstrip("\\"))
+    for port in outputs:
+        cones.add_output(port)
     write_description(args.out, args.netlist, cones)
 
     kinds = {}
     for leaf in cones.leaves.values():
         kinds[leaf[0]] = kinds.get(leaf[0], 0) + 1
-    print(f"eco_cones: {len(cones.roots)} registers, {len(cones.gates)} gates, {len(cones.leaves)} leaves "
-          f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
-    for name, master, root, count in cones.roots:
-        print(f"eco_cones:   {name}: {count} gates not in an earlier cone")
+    print(f"eco_cones: {len(registers)} registers, {len(outputs)} output ports, {len(cones.gates)} gates, "
+          f"{len(cones.leaves)} leaves ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
+    for kind, name, master, root, count in cones.roots:
+        print(f"eco_cones:   {kind} {name}: {count} gates not in an earlier cone")
 
 
 if __name__ == "__main__":

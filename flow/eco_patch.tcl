@@ -110,6 +110,7 @@ proc word_name {name} {
 
 # Cone description
 set registers {}
+set outputs {}
 set gates {}
 set leaves [dict create]
 set file [open $cones_file]
@@ -119,13 +120,15 @@ foreach line [split [read $file] "\n"] {
   }
   switch -- [lindex $line 0] {
     register { lappend registers [lrange $line 1 end] }
+    output { lappend outputs [lrange $line 1 end] }
     gate { lappend gates [lrange $line 1 end] }
     leaf { dict set leaves [lindex $line 1] [lrange $line 2 end] }
     default { error "eco_patch: cannot read the line '$line' of $cones_file" }
   }
 }
 close $file
-puts "eco_patch: [llength $registers] registers, [llength $gates] gates and [dict size $leaves] leaves in $cones_file"
+puts "eco_patch: [llength $registers] registers, [llength $outputs] output ports, [llength $gates] gates and\
+  [dict size $leaves] leaves in $cones_file"
 
 set added {}
 proc add_inst {master_name name} {
@@ -317,29 +320,60 @@ proc input_iterm {inst} {
   error "eco_patch: [$inst getName] has no input"
 }
 
-# Changed registers take the new cone at the head of their private chain
-set seeds {}
-set rewired 0
-foreach entry $registers {
-  lassign $entry name master_name root
-  set flop [find_inst $name]
-  set net [root_net $root $name]
-  set start [chain_start [$flop findITerm D]]
+# The pin at START leaves its old net, which joins the seeds of the sweep,
+# for NET. Returns whether anything changed.
+proc take_cone {start net} {
+  global seeds
   set old [$start getNet]
   if {$old eq $net} {
-    continue
+    return 0
   }
   if {$old ne "NULL"} {
     $start disconnect
     lappend seeds $old
   }
   $start connect $net
+  return 1
+}
+
+# Changed registers take the new cone at the head of their private chain
+set seeds {}
+set rewired 0
+foreach entry $registers {
+  lassign $entry name master_name root
+  set flop [find_inst $name]
+  set start [chain_start [$flop findITerm D]]
+  if {![take_cone $start [root_net $root $name]]} {
+    continue
+  }
   incr rewired
   if {$start ne [$flop findITerm D]} {
     puts "eco_patch: $name takes its new cone through [[$start getInst] getName]"
   }
 }
 puts "eco_patch: $rewired registers take their new cones"
+
+# Changed output ports take the new cone at the input of their port buffer,
+# ahead of any hold or repair chain in front of it
+set rewired 0
+foreach entry $outputs {
+  lassign $entry port root
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco_patch: no connected output port $port"
+  }
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq "NULL" || ![string match port_buffer_* [[$driver getInst] getName]]} {
+    error "eco_patch: the output port $port is not driven by its port buffer"
+  }
+  set start [chain_start [input_iterm [$driver getInst]]]
+  if {![take_cone $start [root_net $root $port]]} {
+    continue
+  }
+  incr rewired
+  puts "eco_patch: $port takes its new cone at [[$start getInst] getName]"
+}
+puts "eco_patch: $rewired output ports take their new cones"
 
 # Sweep of the logic that drives nothing now. Registers, macros, port
 # buffers, taps, clock cells, the scan output gates and the dont_touch spare
