@@ -171,6 +171,7 @@ proc clock_source_net {leaf} {
 
 set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set feeds [dict create]
+set macro_feeds {}
 set index 0
 foreach entry $macro_clocks {
   lassign $entry inst clock_iterms feeders registers
@@ -203,6 +204,7 @@ foreach entry $macro_clocks {
   $buffer setLocation {*}[beside_pin $inst [lindex $clock_iterms 0]]
   $buffer setPlacementStatus PLACED
   puts "cts: [$inst getName] clocked by [$buffer getName], a [$macro_buffer getName] fed from [$source getName], above [$leaf_buffer getName]"
+  lappend macro_feeds [list $inst [lindex $clock_iterms 0] $buffer]
   incr index
 }
 
@@ -210,6 +212,76 @@ foreach entry $macro_clocks {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# A macro clocked too far ahead of the latest registers breaks the skew
+# target, which counts the late arrival at one sink against the early one at
+# another. Such a macro gets clock buffers in series ahead of its own
+# buffer, one a round, until the latest register's late arrival less the
+# macro's early arrival, taken from its late one by the derates, is within
+# macro_skew_limit (ps). The common path's pessimism is not credited here,
+# which leaves a margin for routing. A level lower in the tree would move a
+# macro by 30 to 70 ps, and its inputs would need as many more hold buffers.
+proc sink_late_ps {iterm} {
+  set value [get_property [sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "cts: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {$value * [sta::unit_scale time] * 1e12}]
+}
+
+if {$macro_skew_limit ne ""} {
+  set early_ratio [expr {(1.0 - $derate) / (1.0 + $derate)}]
+  set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set register_clocks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && [is_register_clock $iterm]} {
+      lappend register_clocks $iterm
+    }
+  }
+  if {[llength $register_clocks] == 0} {
+    error "cts: no register clock pins for the macros' skew"
+  }
+  set delays 0
+  for {set round 0} {$round < $macro_delay_limit} {incr round} {
+    set latest 0.0
+    foreach iterm $register_clocks {
+      set latest [expr {max($latest, [sink_late_ps $iterm])}]
+    }
+    set added 0
+    foreach entry $macro_feeds {
+      lassign $entry inst clock_iterm buffer
+      set late [sink_late_ps $clock_iterm]
+      set gap [expr {$latest - $early_ratio * $late}]
+      if {$gap <= $macro_skew_limit} {
+        continue
+      }
+      set buffer_input [input_iterm $buffer]
+      set source [$buffer_input getNet]
+      set delay [odb::dbInst_create $block $delay_master clkbuf_macro_delay_$delays]
+      set net [odb::dbNet_create $block clknet_macro_delay_$delays]
+      $net setSigType CLOCK
+      [input_iterm $delay] connect $source
+      [$delay getFirstOutput] connect $net
+      $buffer_input disconnect
+      $buffer_input connect $net
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+      puts [format "cts: %s %.1f ps behind the latest register (%.1f ps late, %.1f ps), %s added" \
+              [$inst getName] $gap $latest $late [$delay getName]]
+      incr delays
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach entry $macro_feeds {
+    lassign $entry inst clock_iterm
+    puts [format "cts: %s clock %.1f ps late at SS, latest register %.1f ps" [$inst getName] [sink_late_ps $clock_iterm] $latest]
+  }
+}
 
 # The scan stage chained flops by location alone, so neighbours in a chain
 # were often clocked by different leaves and most links needed hold buffers.

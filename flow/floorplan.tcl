@@ -225,6 +225,32 @@ foreach cap $seam_caps {
           $density $cap_x [expr {$cap_x + $width}] $from_y $to_y $lower $upper $half]
 }
 
+# Density caps beside every bank's write field, from the lane's outer edge,
+# over the height of its write data pins and half a micron either side
+if {$write_field_cap ne ""} {
+  lassign $write_field_cap density width
+  foreach bank $banks {
+    set low Inf
+    set high -Inf
+    foreach iterm [$bank getITerms] {
+      if {[string match wd_in* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        set low [expr {min($low, [$box yMin] / double($dbu))}]
+        set high [expr {max($high, [$box yMax] / double($dbu))}]
+      }
+    }
+    if {$low == Inf} {
+      error "floorplan: [$bank getName] has no write data pins"
+    }
+    set cap_x [expr {[[$bank getBBox] xMax] / double($dbu) + $macro_halo + 4 * $site_width + $pin_lane}]
+    set from_y [expr {$low - 0.5}]
+    set to_y [expr {$high + 0.5}]
+    create_blockage -region [list $cap_x $from_y [expr {$cap_x + $width}] $to_y] -max_density $density
+    puts [format "floorplan: density at most %d%% from %.3f to %.3f um, from %.3f to %.3f um, beside the write field of %s" \
+            $density $cap_x [expr {$cap_x + $width}] $from_y $to_y [$bank getName]]
+  }
+}
+
 # Lanes widened beside the banks named in bus_lanes, past the outer edge of
 # the pin lane
 foreach bus_lane $bus_lanes {

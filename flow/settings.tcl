@@ -119,6 +119,11 @@ set macro_clock_levels 2
 # Whether the macros clocked from one source net share one feed buffer
 # there, or each has its own (flow/cts.tcl)
 set macro_feed_shared 1
+# Most by which the latest register's late clock arrival at SS may lead a
+# macro's early one, in ps, and the most clock buffers put in series ahead
+# of a macro's own buffer to keep to it (empty: none, flow/cts.tcl)
+set macro_skew_limit {}
+set macro_delay_limit 4
 
 # Floorplan
 set target_utilization 0.46
@@ -153,6 +158,9 @@ set lane_caps {}
 # Density caps across the seam of two read fields that face each other, as
 # {lower_row upper_row half percent width_um field_height_um}
 set seam_caps {}
+# Density cap beside each bank's write field, as {percent width_um} (empty:
+# none)
+set write_field_cap {}
 set half_channel 10.0
 set south_band 4.0
 set north_band_min 20.0
@@ -224,13 +232,26 @@ set derate 0.05
 # write registers of its own bank and their hold buffers. The pair-select
 # cells of the west K pair, pushed out of the capped band at the upper bank's
 # read field, bunched just below its edge, in front of the lower bank's read
-# field. The caps spread both groups.
+# field. The caps spread both groups. With the macros' hold derate the
+# global route had one congested cell at each of three seams: just past the
+# west K cap, at the east K seam, which had no cap, and at the west V seam,
+# where the read bus of the west lower V bank leaves its widened lane (run
+# record kvb9600 reset and hold). The west K cap is 2 um wider, and both
+# other seams are capped. The placer's routability pass aims lower, and the
+# strip beside each bank's write field, which placement had filled to 90 to
+# 100% with the write registers and their hold buffers, is capped at 80%.
+# The tree of that placement clocked two V banks over 80 ps ahead of the
+# latest registers under OCV, so such a macro gets delay buffers in its
+# clock path (macro_skew_limit).
 if {$grade eq "kvb9600"} {
   set read_field_caps {}
-  set seam_caps {{K0 K1 low 40 8.0 12.4} {V1 V0 high 40 8.0 12.4}}
+  set seam_caps {{K0 K1 low 40 10.0 12.4} {K0 K1 high 40 8.0 12.4} {V1 V0 high 40 8.0 12.4} {V1 V0 low 40 8.0 12.4}}
+  set routability_target 0.7
+  set write_field_cap {80 6.0}
   set lane_caps {{V1 low 50 6.0}}
   set scan_enable_buffer BUFx2_ASAP7_75t_L
   set macro_feed_shared 0
+  set macro_skew_limit 80.0
   set spare_hold_margin 0.0057
   # The regular-threshold cells are read for the swap of the ECO stage, and
   # barred from every repair
