@@ -67,7 +67,7 @@ foreach port $clock_ports {
       continue
     }
     foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[lsearch -exact [get_property $pin clocks] [get_clocks $port]] >= 0} {
+      if {[lsearch -exact [get_property $pin clocks] [get_clocks $port]] >= 0 && [lsearch -exact $sinks $pin] < 0} {
         lappend sinks $pin
       }
     }

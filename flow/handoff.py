@@ -160,26 +160,36 @@ def clock_figures():
         path = check(f"clock_skew_{corner}.tsv")
         if not os.path.isfile(path):
             continue
-        latencies = {}
+        late = {}
+        early = {}
         with open(path) as file:
             header = file.readline().split()
-            if header != ["clock", "sink", "latency_ps"]:
+            if header != ["clock", "sink", "late_ps", "early_ps"]:
                 problems.append(f"clock skew: {path} has the columns {header}")
                 continue
             for number, line in enumerate(file, start=2):
                 fields = line.split("\t")
                 try:
-                    latencies.setdefault(fields[0], []).append(float(fields[2]))
+                    late.setdefault(fields[0], []).append(float(fields[2]))
+                    early.setdefault(fields[0], []).append(float(fields[3]))
                 except (IndexError, ValueError):
                     problems.append(f"clock skew: {path}, line {number} cannot be read")
+        log = check(f"clock_skew_{corner}.log")
+        summary = ""
+        if os.path.isfile(log):
+            summaries = [line for line in open(log, errors="replace") if line.startswith("CHECK ")]
+            summary = summaries[-1] if summaries else ""
         for clock in ("clk", "pclk"):
-            values = latencies.get(clock)
-            if not values:
+            if not late.get(clock):
                 problems.append(f"clock skew: no {clock} sinks in {path}")
                 continue
-            figures[f"{clock}_latency_{corner}_ps"] = f"{statistics.fmean(values):.1f}"
-            figures[f"{clock}_range_{corner}_ps"] = f"{min(values):.1f} to {max(values):.1f}"
-            figures[f"{clock}_skew_{corner}_ps"] = f"{max(values) - min(values):.1f}"
+            figures[f"{clock}_latency_{corner}_ps"] = f"{statistics.fmean(late[clock]):.1f}"
+            figures[f"{clock}_range_{corner}_ps"] = f"{min(early[clock]):.1f} to {max(late[clock]):.1f}"
+            match = re.search(rf" {clock}=(-?[\d.]+)", summary)
+            if match:
+                figures[f"{clock}_skew_{corner}_ps"] = match.group(1)
+            else:
+                problems.append(f"clock skew: no {clock} figure in the summary of {log}")
 
 
 def signoff_figures():
