@@ -11,13 +11,13 @@ the reasons behind the sizes are in the specification (Rundu-KVB
 specification).
 
 Each measured figure names the run whose layout it was taken from. The
-figures here are those of run signoff-8, the functional ECO of release
-1.1's layout (see the README). ``make handoff`` prints every such figure from
-the reports of the run that it is given, so that they can be compared with
-these notes (see Deliverables below). For run signoff-8 it printed these
-figures, the same as for run signoff-6 of release 1.1 but for the length of
-scan chain 2. The section Speed grade kvb9600 gives the figures of the second
-grade, from its own layout and run.
+clock and reset figures here are those of run signoff-10, release 1.1's
+layout with two functional ECOs (see the README), and the IR figures those
+of run signoff-8, which signoff-10 gave again. ``make handoff`` prints every
+such figure from the reports of the run that it is given, so that they can
+be compared with these notes (see Deliverables below). The section Speed
+grade kvb9600 gives the figures of the second grade, from its own layout and
+run.
 
 Changes since release 1.1
 -------------------------
@@ -62,10 +62,15 @@ Software that must run on both versions can read ``CONFIG.VERSION`` before
 it relies on ``STATUS.SCORE_VALUE``. The whole register map is in section
 Registers (APB, north) of the interface document (Rundu-KVB interface).
 
+The seven ``clk`` handshake outputs and ``apb_ready`` are also held low by
+their domain's synchronized reset, so that after a reset that only two edges
+sample they stay low until the logic behind them has been cleared (section
+Resets). In release 1.1 they followed the pin alone.
+
 Nothing moved outside the patch and the spare cells. The ECO starts from the
 routed database of release 1.1, adds the spare cells (section Spare cells
 below) in rows that held only fillers, and replaces the fan-in cones of the
-registers whose next state changed. The new cells are placed in free sites,
+registers whose next state changed and of the handshake outputs. The new cells are placed in free sites,
 and the old cones' gates that no longer drive anything are removed. The
 placement, clock tree, pins, pin order and outline are those of release 1.1.
 Sign-off's frozen check compares them with the release's DEF, and its only
@@ -157,42 +162,46 @@ built from the pin.
 
    * - clock
      - corner
-     - mean insertion delay (ps)
-     - earliest to latest (ps)
+     - mean late arrival (ps)
+     - earliest early to latest late (ps)
      - skew (ps)
      - arrival for the port budgets (ps)
    * - ``clk``
      - SS
-     - 240.9
-     - 181.2 to 257.1
-     - 75.9
+     - 267.3
+     - 177.3 to 284.3
+     - 90.2
      - 254.6
    * - ``clk``
      - FF
-     - 147.2
-     - 109.1 to 161.1
-     - 52.0
+     - 161.8
+     - 106.3 to 176.4
+     - 59.6
      - 158.7
    * - ``pclk``
      - SS
-     - 46.5
-     - 46.0 to 47.1
-     - 1.1
+     - 71.8
+     - 59.4 to 72.5
+     - 5.0
      - 67.2
    * - ``pclk``
      - FF
-     - 28.8
-     - 28.2 to 29.4
-     - 1.2
+     - 40.9
+     - 34.1 to 41.5
+     - 3.2
      - 39.2
 
-The first three columns are the project's clock-skew check on the layout of
-run signoff-8, with extracted parasitics and an ideal edge at the clock
-pin. The earliest ``clk`` sinks are the bank macros, which are clocked ahead
-of their registers on purpose, for the hold of their inputs. The last is the mean arrival that sign-off computed in the same run and
-counts the port budgets from. It is timed with the constraints' outside
-driver at the clock pin and their OCV derate, so it lies above the first
-column. The skew limit of the specification is 80 ps.
+The first four columns are the project's clock-skew check on the layout of
+run signoff-10, with extracted parasitics and the constraints' OCV derates.
+Each sink's arrival is taken late and early, and the skew is the largest
+late arrival at one sink less the early arrival at another, less the
+pessimism of the clock path that they share. The earliest ``clk`` sinks are
+the bank macros, which are clocked ahead of their registers on purpose, for
+the hold of their inputs. In ``kvb`` they take the skew to 90.2 ps at SS,
+over the specification's 80 ps, and this is listed as a miss. The last
+column is the mean arrival that sign-off computed in the same run and
+counts the port budgets from, timed with the constraints' outside driver at
+the clock pin.
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The chip's tree must therefore reach the block's ``clk``
@@ -305,10 +314,10 @@ is seen by the peer at that edge. The bound charges the tree latency to
 neither end, because the peer's clock reaches it through the chip's tree as
 ours does. The chip's reset must therefore assert against the same clock
 edges that the block and its peers see, and reach ``rst_n`` no later than
-294.5 ps (``kvb``) or 167.5 ps (``kvb9600``) after the edge of ``clk`` at
+128.2 ps (``kvb``) or 146.7 ps (``kvb9600``) after the edge of ``clk`` at
 its source, and ``presetn`` no later than 5.7 ns after that of ``pclk``.
-Those are the bounds' slacks in sign-off (runs signoff-9 and
-kvb9600-signoff-2, Rundu-KVB specification, section Reset bounds). The
+Those are the bounds' slacks at SS on the parasitics of runs signoff-10 and
+kvb9600-signoff-3 (Rundu-KVB specification, section Reset bounds). The
 complete list of outcomes, including APB accesses cut by a short core reset,
 is in the interface document (Rundu-KVB interface, section Clocks and
 resets).
@@ -546,34 +555,34 @@ same RTL, so it is a drop-in replacement for ``kvb`` at the faster clock.
 
    * - clock
      - corner
-     - mean insertion delay (ps)
-     - earliest to latest (ps)
+     - mean late arrival (ps)
+     - earliest early to latest late (ps)
      - skew (ps)
      - arrival for the port budgets (ps)
    * - ``clk``
      - SS
-     - 243.1
-     - 212.1 to 256.4
-     - 44.3
-     - 256.8
+     - 276.1
+     - 211.2 to 292.4
+     - 68.6
+     - 263.7
    * - ``clk``
      - FF
-     - 148.3
-     - 128.8 to 158.9
-     - 30.1
-     - 160.0
+     - 166.9
+     - 128.1 to 182.2
+     - 46.7
+     - 164.3
    * - ``pclk``
      - SS
-     - 46.3
-     - 45.7 to 46.8
-     - 1.1
-     - 67.7
+     - 70.1
+     - 57.7 to 70.5
+     - 5.6
+     - 65.6
    * - ``pclk``
      - FF
-     - 28.6
-     - 28.1 to 29.4
-     - 1.3
-     - 39.4
+     - 39.9
+     - 33.1 to 40.2
+     - 3.4
+     - 38.4
 
 The macros' power for IR scales with the clock: 4.5 mW for each bank, 1.69 mW
 for the state macro and 1.13 mW for the page list. With the cells at the
@@ -592,10 +601,9 @@ threshold, where setup allowed, and 491 of super-low threshold.
      - 8.12
    * - ``VSS``
      - 1.26
-     - 7.96
+     - 7.97
 
-These figures are from run kvb9600-signoff-2 (runs/kvb9600-signoff-2.rst), on
-the layout of release 2.1.
+These figures are from run kvb9600-signoff-3 (runs/kvb9600-signoff-3.rst).
 The hand-off views of ``kvb9600`` come from ``make GRADE=kvb9600 views`` and
 land in ``build/kvb9600/views/``, and its deliverables from ``make
 GRADE=kvb9600 handoff`` in ``build/kvb9600/handoff/``. Their file names are

@@ -870,16 +870,19 @@ assert every handshake output before the peer's next edge.
      - ``presetn``, into ``apb_ready``
      - run
    * - ``kvb``
-     - 294.5 ps (``axi_rready`` at SS)
-     - 5.83 ns
-     - signoff-9
+     - 128.2 ps (``desc_ready`` at SS)
+     - 5.78 ns
+     - signoff-10
    * - ``kvb9600``
-     - 167.5 ps (``axi_rready`` at SS)
-     - 5.76 ns
-     - kvb9600-signoff-2
+     - 146.7 ps (``axi_arvalid`` at SS)
+     - 5.73 ns
+     - kvb9600-signoff-3
 
-The ``presetn`` figures are the worst setup slack of ``apb_ready`` in sign-off,
-which also covers its path from the register before it.
+The ``rst_n`` figures are the bound's slack at SS, timed on the parasitics of
+the sign-off run. The ``presetn`` figures are the worst setup slack of
+``apb_ready`` in sign-off, which also covers its paths from the registers
+before it. In both grades the worst of them starts at the synchronizer's
+second flop.
 
 Until release 1.2 the reset pins' input delay counted from the mean clock
 arrival at the registers (a reference register's tree latency), as the port
@@ -1145,10 +1148,14 @@ only the last level into flops, clock gates and macros uses lower layers. The
 macro clock pins hang on the register tree rather than on a tree of their own.
 Each macro has its own clock buffer, fed from two tree levels above the leaf
 of its address and write registers, so that it is clocked ahead of them. The
-macro inputs need 50 ps of hold and have over 440 ps of setup to spare, so
-the earlier clock saves most of their hold buffers. Skew, counted over all
-sinks with the macros, is held within 80 ps; the early macros take most of it
-(75.8 ps at SS in run signoff-6's layout).
+macro inputs need 55 ps of hold after derating and have over 440 ps of setup
+to spare, so the earlier clock saves most of their hold buffers. Skew is the
+late clock arrival at one sink less the early arrival at another, with the
+constraints' OCV derates and less the pessimism of their common clock path,
+taken over every pair of sinks with the macros, and it must stay within
+80 ps. The early macros take most of it. In ``kvb9600`` the tree stage puts
+delay buffers ahead of a macro's own buffer when the latest register would
+lead it by more than 80 ps, so that its early clock stays within the target.
 
 Manufacturability rules
 -----------------------
@@ -1255,14 +1262,16 @@ and outline. ``make`` takes it through these stages:
 1. ``make eco_start`` builds release 1.1 from its commit (7b7a42e) by that
    commit's own rules into ``build/release-1.1/``, and stops unless the MD5
    of its DEF starts with 24735f9e3f13, the checksum of the released DEF.
-2. The equivalence checker compares the release's synthesis netlist with
-   the new one register by register and lists the registers whose next
-   state changed.
+2. The registers whose next state changed are listed in
+   ``flow/eco_registers.txt``, which the equivalence checker's sweep over
+   the release's synthesis netlist and the new one is held to, and the
+   output ports whose driving logic changed in ``flow/eco_outputs.txt``.
 3. ``10_eco_spares`` adds the spare cells of ``flow/spares.csv``.
-4. ``11_eco_patch`` builds the fan-in cones of the changed registers and of
-   any new register from the new synthesis netlist, placed in free sites
-   with every cell of the release locked, and sweeps the old cones' gates
-   that drive nothing any more. A new register becomes a scan flop on the
+4. ``11_eco_patch`` builds the fan-in cones of the changed registers, of
+   any new register and of the listed output ports from the new synthesis
+   netlist, placed in free sites with every cell of the release locked, and
+   sweeps the old cones' gates that drive nothing any more. An output's new
+   cone takes the input of its port buffer. A new register becomes a scan flop on the
    clock leaf of the nearest bit of its own bus, and joins that bit's chain
    right after it.
 5. ``12_eco_route`` routes the changed nets, times them, repairs the patch
@@ -1275,11 +1284,12 @@ pin order and outline with the release's DEF. Its exceptions, the swept
 gates, the new flops and the spare flops, are in ``signoff/frozen.toml``,
 which ``make frozen_section`` writes from the patch stage's list of changes.
 
-For release 1.2 the patch covers ``u_softmax.max_2[31:0]``,
-``u_softmax.max_masked_2`` and ``u_regs.response_rdata`` bits 3, 8 and 9,
-whose next state changed, and the new flop ``u_regs.status[3]``. It added
-140 cells and removed 53, and no repair was needed. The incremental global
-route had no congested cell and the router left no marker (run eco-1.2).
+The patch covers ``u_softmax.max_2[31:0]``, ``u_softmax.max_masked_2``
+and ``u_regs.response_rdata`` bits 3, 8 and 9, whose next state changed,
+the new flop ``u_regs.status[3]``, and the seven ``clk`` handshake outputs
+and ``apb_ready``, which also take the synchronized resets. It adds 157
+cells and removes 72, and the incremental global route has no congested
+cell and the router no marker (runs eco-1.2 and eco-reset).
 The stages from the floorplan to ``8_eco`` still take the new RTL's own
 placement to a routed layout, and CI runs them through placement, but the
 final views come from the ECO.
@@ -1300,7 +1310,8 @@ Timing targets
    * - on-chip variation
      - 5% derate
    * - clock skew
-     - 80 ps
+     - 80 ps between any two sinks, late against early arrival with the 5%
+       derate, less the common path's pessimism
    * - SLVT cells
      - at most 35% of cells (LVT unrestricted)
    * - static IR drop

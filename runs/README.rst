@@ -561,3 +561,53 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      -
      -
+   * - `eco-reset <eco-reset.rst>`_, ``kvb``: the reset gating of the handshake outputs as a functional ECO, macro hold at 55 ps
+     - 2026-12-22
+     - 8c3ba52
+     - GDS, final DEF 7952438ab6ee
+     - +18.7 (flow)
+     - 0
+     - +11.5 (flow, FF)
+     - 0 congested cells in the incremental route
+     - router 0 markers
+     -
+   * - `kvb9600-reset-and-hold <kvb9600-reset-and-hold.rst>`_, ``kvb9600`` laid out again: gating, macro hold at 55 ps, skew under OCV
+     - 2026-12-22
+     - 219daeb
+     - GDS, final DEF a4e1dc25e793, seven trials judged at global route
+     - +27.8 (flow)
+     - 0
+     - +7.0 (flow, FF)
+     - 0 congested cells (3, 1, 1, 0, 1, 2 in the trials before)
+     - router 0 markers
+     -
+   * - `kvb9600-signoff-3 <kvb9600-signoff-3.rst>`_, ``make GRADE=kvb9600 signoff-grade SIGNOFF_FLAGS=--record``
+     - 2026-12-22
+     - 219daeb
+     - GDS, SIGNOFF PASS (28 passed), record written; own checks pass
+     - +32.7
+     - 0
+     - +5.1
+     - 0 congested cells at global route
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,325 (sign-off cell area; 2,420 hold buffers, 4.4%)
+   * - `signoff-10 <signoff-10.rst>`_, ``make GRADE=kvb signoff-grade SIGNOFF_FLAGS=--record``
+     - 2026-12-22
+     - 38e44d9
+     - GDS, SIGNOFF PASS (29 passed, frozen judged), record written; own checks pass but the skew at SS (90.2 ps, listed)
+     - +25.9
+     - 0
+     - +9.2
+     - 0 congested cells
+     - 0 judged (110 of 546 windows); router 0 markers
+     - 11,534 (sign-off cell area)
+   * - `reset-min <reset-min.rst>`_, the directed bench of the shortest resets on the RTL before and after the change and on the netlists
+     - 2026-12-21
+     - 30b3f1f
+     - simulation: fails before the change, passes after on RTL and every netlist
+     -
+     -
+     -
+     -
+     -
+     -
