@@ -142,9 +142,10 @@ proc beside_pin {inst iterm} {
 # macro gets a buffer of its own instead, the tree's strongest, placed beside
 # the macro.
 #
-# The fakeram inputs need 50 ps of hold. With the macro clocked at the level
-# of its registers most input pins took two or more hold buffers, while setup
-# into the macros has over 440 ps to spare. So each macro buffer is fed from
+# The fakeram inputs need 50 ps of hold, 55 ps with the derate of their
+# typical views. With the macro clocked at the level of its registers most
+# input pins took two or more hold buffers, while setup into the macros has
+# over 440 ps to spare. So each macro buffer is fed from
 # macro_clock_levels tree levels above the input of the leaf buffer, behind a
 # feed buffer at the driver of that net. At one level the macros were clocked
 # about 25 ps earlier at SS. Two levels took the hold buffers at the macro
