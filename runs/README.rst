@@ -611,3 +611,23 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      -
      -
+   * - ci at 42edf25, ``.ci/run`` in a fresh clone with an empty ``HOME``
+     - 2026-12-22
+     - 42edf25
+     - 19 passed, 0 failed in 15 min 9 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `drc-die <drc-windows.rst>`_, ``make drc_die`` on the final layouts of signoff-10 and kvb9600-signoff-3
+     - 2026-12-22
+     - 219daeb and 38e44d9 (the layouts)
+     - own whole-die DRC, PASS on both
+     -
+     -
+     -
+     -
+     - 0 markers outside the stock rules in 546 of 546 windows, both layouts
+     -

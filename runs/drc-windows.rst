@@ -213,6 +213,25 @@ fails on M1.W.1, and the same clip without the bar has no M1.W.1 marker. The
 clip's own edges give a few via-enclosure markers in both, which is why the
 case compares the two rather than asking the clean clip to pass.
 
+On the layouts of runs signoff-10 and kvb9600-signoff-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades were laid out again for the reset gating and the macros' hold
+derate (runs/eco-reset.rst, runs/kvb9600-reset-and-hold.rst). ``make drc_die``
+ran on each new final GDS with ``DRC_JOBS=4``, with ``DRC_SIGNOFF_RUNS`` the
+run folder of that grade's sign-off, on 2026-12-22 from 01:19 to 02:36
+(``kvb9600``) and from 01:54 to 03:13 (``kvb``), beside the other runs::
+
+    kvb:     PASS: 0 markers of other rules, 732 of stock rules, 10878 of rules that sign-off passed in its windows, 36 of 36 tiles read
+    kvb9600: PASS: 0 markers of other rules, 892 of stock rules, 9669 of rules that sign-off passed in its windows, 36 of 36 tiles read
+
+The rules are those of the table above. ``kvb`` changed only in its patch,
+so its counts moved by at most four markers a rule (M4.S.5 from 6,344 to
+6,348, M5.S.5 from 2,416 to 2,412). In ``kvb9600`` M4.S.5 fell from 5,874 to 5,514 and M5.S.5 from 2,222 to
+2,072 with the new placement. The GDS of ``kvb9600`` was written again by a
+rebuild while its tiles ran; the rebuild gave the same DEF, and the GDS
+differs only in its timestamps.
+
 What this check is not: it is not the sign-off command's judgement, and only
 SIGNOFF PASS is signed off. Its stock rules are taken from a small stock
 design and from the command's own passed windows rather than from the

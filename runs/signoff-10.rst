@@ -1,5 +1,5 @@
 Tenth whole sign-off of kvb: handshake outputs held by the synchronized resets
-=============================================================================
+==============================================================================
 
 ``kvb``'s layout is release 1.1's routed layout with two functional ECOs:
 release 1.2's, and the gating of the handshake outputs by the synchronized
@@ -87,4 +87,4 @@ Figures
 The reset bound's figure comes from a session of the timer at SS on this
 run's parasitics; the rest are the sign-off command's. The worst hold path
 of the run ends at a macro input and has the 55 ps of the derated check in
-it. The whole-die DRC of this layout is in runs/drc-windows.rst.
+it. The whole-die DRC of this layout passed (runs/drc-windows.rst).
