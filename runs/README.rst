@@ -631,3 +631,13 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      -
      - 0 markers outside the stock rules in 546 of 546 windows, both layouts
      -
+   * - `clean-signoff <clean-signoff.rst>`_, ``make signoff`` in a fresh clone with an empty ``build/``
+     - 2026-12-22
+     - 214c224
+     - both grades to GDS, SIGNOFF PASS for each (``kvb`` 29 passed with frozen judged, ``kvb9600`` 28), record compared (17 of 17 each); own checks pass but ``kvb``'s skew at SS (listed)
+     - +25.9 (``kvb``), +32.7 (``kvb9600``)
+     - 0
+     - +9.2, +5.1
+     - 0 congested cells
+     - 0 in 110 of 546 windows each (sampled)
+     - 11,534 and 11,325 (sign-off cell area)
