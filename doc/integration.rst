@@ -659,10 +659,11 @@ Bring-up
 After ``rst_n`` rises the block is disabled and ``desc_ready`` is low.
 Software programs ``CREDITS`` with the depth of each engine's input buffer
 (16 each by default) and ``AXI_ATTR`` if the defaults do not suit, then sets
-``CTRL.ENABLE``. The score engine must start a tile's return within 28 cycles
-of its last K beat for four or more contexts to keep up with the fill port.
-The block is built with eight contexts, so it keeps up to a latency of 156
-cycles.
+``CTRL.ENABLE``. With ``RESCALE`` below 16 the value engine must return each
+rescale credit without waiting for the pass's V beats. The block is built
+with eight contexts and keeps up with the fill port while the score engine's
+latency from a tile's last K beat to its first return, added to the value
+engine's latency from a V beat to its credit, is at most 150 cycles.
 
 To change a setting during traffic, software clears ``CTRL.ENABLE``, waits
 for ``STATUS.IDLE``, writes the setting and sets the bit again. The accepted

@@ -50,14 +50,18 @@ A core reset (``rst_n`` alone) clears the page list, the ring, every context,
 the softmax state pipeline (not the state macro's contents), all core
 registers and all credit counters. Reads outstanding on AXI are forgotten: the
 AXI slave is reset with the same ``rst_n``, as AXI requires. The APB slave
-keeps running, and an APB access to any register but ``APB_STATUS`` during a
-core reset ends after exactly one wait state (``apb_ready`` high in the second
-access cycle) with ``apb_slverr`` = 1 and ``apb_rdata`` = 0. An
-access that was under way when the core reset asserted ends with
-``apb_slverr`` = 1 and ``apb_rdata`` = 0 and is never repeated after the
-reset, however short the reset was: if the APB side saw the reset it ends the
-access itself, and otherwise the core, on leaving reset, answers a request
-that is still raised with an error acknowledge and does not execute it. An
+keeps running. An access to any register but ``APB_STATUS`` ends after
+exactly one wait state (``apb_ready`` high in the second access cycle) with
+``apb_slverr`` = 1 and ``apb_rdata`` = 0 when the APB side sees the core reset
+at the first edge of its access phase, which it does at the ``pclk`` edges
+from the third after ``rst_n`` falls to the second after it rises, or one
+edge later at either end when its synchronizer resolves late. Otherwise it
+goes to the core as usual. An access that was under way when the core reset
+asserted ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0 and is never
+repeated after the reset, however short the reset was: if the APB side saw
+the reset it ends the access itself, and otherwise the core, on leaving reset,
+answers a request that is still raised with an error acknowledge and does not
+execute it. An
 access therefore never waits for ``presetn`` to end. The one exception is an
 access that the core had already done and acknowledged before the reset, when
 the APB side saw that acknowledge but not the reset: it ends as usual, with
@@ -73,9 +77,10 @@ side has seen the reset end reaches the core later than that, and is
 executed as usual.
 
 An APB reset (``presetn`` alone) resets the APB slave only. The core, its
-registers and its traffic continue untouched. An access whose setup phase
-falls in the last cycles of the APB reset still completes, because the slave
-decodes ``apb_sel`` and ``apb_enable`` as levels.
+registers and its traffic continue untouched. A write cut by an APB reset may
+or may not take effect, and if it does, it writes its own data. An access
+whose setup phase falls in the last cycles of the APB reset still completes,
+because the slave decodes ``apb_sel`` and ``apb_enable`` as levels.
 
 ``rst_n`` must be held low for at least two ``clk`` periods and ``presetn``
 for at least two ``pclk`` periods, so that the synchronizer of each reset
@@ -210,8 +215,9 @@ bytes, stream beats ``2i`` and ``2i+1`` for token ``i``.
 
 A stream beat can be read five cycles or fewer after the R beat that
 completes it was accepted. With its stream waiting on nothing else (a context
-and a credit are there, and it is the next beat of the pass) the beat appears
-on ``k_valid`` or ``v_valid`` at most ten cycles after that R beat.
+and a credit are there, it is the next beat of the pass, and a V pass is
+eligible) the beat appears on ``k_valid`` or ``v_valid`` at most ten cycles
+after that R beat.
 
 K and V streams (east)
 ----------------------
@@ -311,15 +317,18 @@ Score return (east)
      - reserved, ignored
 
 The score engine answers each K pass with 16 returns, rows 0 to 15 in order,
-and answers passes in the order of the K stream. It must start a pass's
-return within 28 cycles of the pass's last K beat (the latency ``S``), or the
-page time grows as the specification derives. ``score_ready`` is high whenever
-``rst_n`` is high and the core is out of reset. The block expects the next
-row of the oldest K pass that has started and has not had all 16 returns. A
-return whose context, tile or row differs from that sets
-``STATUS.RETURN_TAG`` and is applied as if it carried the expected tag. A
-return with no K pass waiting for it sets ``STATUS.RETURN_TAG`` and is
-dropped.
+and answers passes in the order of the K stream. The score engine sends no
+return for a pass before the pass's first K beat. With ``S`` the latency from
+a pass's last K beat to its first return and ``C`` the latency from a V beat
+to its credit, the block keeps up with the fill port while ``S`` + ``C`` is
+at most 150 cycles at the built eight contexts (22 at four). Beyond that the
+page time grows as the specification derives. ``score_ready`` is high
+whenever ``rst_n`` is high and the core is out of reset. The block expects the
+next row of the oldest K pass that has started and has not had all 16
+returns. A return whose context, tile or row differs from that sets
+``STATUS.RETURN_TAG`` and is applied as if it carried the expected tag, and
+its rescale row carries the expected tag. A return with no K pass waiting for
+it sets ``STATUS.RETURN_TAG`` and is dropped.
 
 Rescale rows (east)
 -------------------
@@ -352,7 +361,10 @@ Rescale rows (east)
 Each return gives one rescale row, in return order. All 16 rows of a pass
 have left on ``rescale_valid`` before the first V beat of that pass (the last
 ``rescale_valid`` of the pass is in an earlier cycle than its first
-``v_valid``). The value engine computes ``O' = a * O + b * (P V)`` for each
+``v_valid``). A V pass becomes eligible once its K pass has ended and all 16
+of its rescale rows have left. With ``CREDITS.RESCALE`` below 16 the value
+engine must return each rescale credit without waiting for the pass's V
+beats. The value engine computes ``O' = a * O + b * (P V)`` for each
 row and divides by ``l'`` after the V pass whose ``v_last_page`` is 1.
 
 Online-softmax update
@@ -489,7 +501,9 @@ nothing.
      - 3:0 ``ARCACHE``, 6:4 ``ARPROT``
      - RW
      - 0x3, 0
-     - driven on ``axi_arcache`` and ``axi_arprot``
+     - driven on ``axi_arcache`` and ``axi_arprot``. A write applies to the
+       pages whose bursts start after it, and both bursts of a page carry
+       one value
    * - 0x010
      - ``QUEUE``
      - 7:0 ``DESCRIPTORS``, 10:8 ``PAGES``
@@ -515,6 +529,9 @@ nothing.
      - RO
      - none
      - in ``pclk``: the core is in reset. Never ends with an error.
+
+A write to a read-only register ends without error and changes nothing. Bits
+not listed read as 0 and ignore writes.
 
 Writes to ``CREDITS`` while ``CTRL.ENABLE`` is 1 change the register and not
 the counters. To change a setting during traffic, software clears ``ENABLE``,
@@ -572,8 +589,9 @@ Where requests meet
      - not taken: ``desc_ready`` is low until ``ENABLE`` is set.
    * - APB access during a core reset
      - ends after one wait state with ``apb_slverr`` = 1 and ``apb_rdata`` = 0,
-       whatever the address
-       (``APB_STATUS`` aside).
+       whatever the address (``APB_STATUS`` aside), when the APB side sees
+       the reset at the first edge of the access phase (section Clocks and
+       resets).
    * - APB access cut by a core reset, of any length
      - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0; the write may or
        may not have reached the register before the reset, which clears it

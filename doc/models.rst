@@ -172,6 +172,9 @@ The ring model leaves out:
   sets ``STATUS.RETURN_TAG``, but the model's score engine is correct, so any
   mismatch is a fault of the block.
 * Credit counts above one, and the page time.
+* Returns that come while their K pass is still being read. The interface
+  allows them from the pass's first K beat, and the testbench's mixed-tiles
+  run sends them.
 
 Softmax pipeline
 ----------------
@@ -430,9 +433,10 @@ choice, and the specification and the RTL must agree with it or say why not.
        which is still occupied while its V passes wait (fault 1). The RTL's
        condition is the same.
    * - Which context a return belongs to
-     - The oldest context that has not had all its returns. The interface
-       says "started", but a correct score engine can't answer a pass before
-       its last K beat, so a return for a pass still being read stops the run.
+     - The oldest context that has started its K pass and has not had all
+       its returns, as in the interface. The model's score engine answers a
+       pass only after its last K beat, so a return that finds its pass still
+       being read shows a fault of the block and stops the run.
    * - When a V pass may start
      - Only for the oldest context, and only once it has had every return and
        sent every rescale row. The V stream never skips it for a younger pass,

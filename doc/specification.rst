@@ -38,9 +38,9 @@ its head. The page's life in the block runs as follows.
 5. The score engine returns 16 rows for the pass. Each return updates one
    row of the softmax state, and its rescale row leaves on the ``rescale_``
    port at once.
-6. Once all 16 rescale rows of the pass have left, its V pass becomes
-   eligible. It reads the 32 V beats of the slot and sends them on the ``v_``
-   port. The context is freed once the value engine has returned the credit
+6. A V pass becomes eligible once its K pass has ended and all 16 of its
+   rescale rows have left. It reads the 32 V beats of the slot and sends them
+   on the ``v_`` port. The context is freed once the value engine has returned the credit
    of the pass's last V beat, so that no beat of the pass is still waiting in
    the engine when its context number is taken again.
 7. When the V passes of every tile of the head slot have been granted, the
@@ -239,14 +239,16 @@ beat at the port to the first return, and the value engine's credit latency
      - 32
    * - last V beat through the read pipeline, and its credit back
      - 5 + ``C``
+   * - credit's input register
+     - 1
    * - total ``H``
-     - 105 + ``S`` + ``C``
+     - 106 + ``S`` + ``C``
 
 Each page needs one pass per tile, and ``CONTEXTS`` passes are in flight at
 once. The steady page time with four tiles a page is therefore the larger of
 the fill port's 128 cycles and ``4H / CONTEXTS``.
 
-.. list-table:: Page time in cycles, four tiles a page (``python3 -m model.kvb_model``)
+.. list-table:: Page time in cycles, four tiles a page, ``C`` = 1
    :header-rows: 1
 
    * - ``CONTEXTS``
@@ -257,53 +259,54 @@ the fill port's 128 cycles and ``4H / CONTEXTS``.
      - ``S`` = 48
      - ``S`` = 64
    * - 2
-     - 226
-     - 242
-     - 250
-     - 258
-     - 290
-     - 322
+     - 246
+     - 262
+     - 270
+     - 278
+     - 310
+     - 342
    * - 3
-     - 151
-     - 161
-     - 167
-     - 172
-     - 193
-     - 215
+     - 164
+     - 175
+     - 180
+     - 185
+     - 207
+     - 228
    * - 4
      - 128
+     - 131
+     - 135
+     - 139
+     - 155
+     - 171
+   * - 5
      - 128
      - 128
-     - 129
-     - 145
-     - 161
-   * - 5 to 8
+     - 128
+     - 128
+     - 128
+     - 137
+   * - 6 to 8
      - 128
      - 128
      - 128
      - 128
      - 128
-     - 128 to 129
+     - 128
 
-The plan counted 12 update stages and a hold time of 97 + ``S``, ending at
-the last V grant. The RTL has 14 stages and registers each return once before
-the pipeline, and a context is held until the last V credit is back (see
-"Passes and contexts" in the review table), so ``H`` is 105 + ``S`` + ``C``.
-The table above, made with the planned figure, is optimistic by
-(8 + ``C``) * 4 / ``CONTEXTS`` cycles where ``4H / CONTEXTS`` sets the pace;
-at eight contexts that is only where ``S`` + ``C`` exceeds about 150.
+The table takes ``C`` = 1, a value engine that returns each V credit in the
+cycle after its beat, and rounds to whole cycles.
 
 With four contexts the fill port sets the pace while ``H`` is at most 128, so
-``S`` may be at most 28. With the chosen eight contexts it sets the pace up
-to ``H`` = 256, so ``S`` may be up to 156. The interface asks for 28, which
-holds for any ``CONTEXTS`` from 4 up. The testbench models ``S`` = 24, where
-the page time is 128 cycles against the target of 140. A second workload run
-at a latency long enough to make ``4H / CONTEXTS`` the larger term checks that
-the page time follows it.
+``S`` + ``C`` may be at most 22. With the chosen eight contexts it sets the
+pace up to ``H`` = 256, so ``S`` + ``C`` may be up to 150. The testbench
+models ``S`` = 24 and ``C`` = 1, where the page time is 128 cycles against
+the target of 140. A second workload run at a latency long enough to make
+``4H / CONTEXTS`` the larger term checks that the page time follows it.
 
 ``CONTEXTS`` is the main size parameter. Each context adds its state and a
 rescale buffer of 16 rows of 96 bits. Of the values from 2 to 8, only 4 to 8
-meet 140 cycles a page at ``S`` = 24 (3 gives 161 and 2 gives 242). Among
+meet 140 cycles a page at ``S`` = 24 (3 gives 175 and 2 gives 262). Among
 those, ``CONTEXTS`` is the value whose cell count at the first synthesis comes
 nearest 50,000, and never a lower one. Contexts are never added to reach a
 size. The first synthesis record in runs/ gives the cell count at each
@@ -475,9 +478,11 @@ port budgets.
      - page list, ring, contexts, softmax pipeline (not the state macro's
        contents), core registers, credit counters, and the AXI slave with it
        as its ARESETn. The core leaves reset disabled.
-     - APB slave. Core-register accesses end at once with ``apb_slverr``,
-       and an access cut by the reset is never repeated, because the core
-       ignores the request until it has seen it low once.
+     - APB slave. An access that the APB side sees in the reset ends after
+       one wait state with ``apb_slverr``. An access cut by the reset ends
+       with ``apb_slverr`` and is never repeated. A request raised before the
+       core takes requests again gets an error acknowledge 40 cycles after
+       the reset and is not executed.
    * - ``presetn``
      - APB slave only
      - core, its registers and all traffic. An access whose setup phase falls

@@ -428,8 +428,8 @@ reached.
 
 The early answers of the mixed-tiles run reach a context whose 16 rescale
 rows have left before its K pass ends (``kvb_context``, lines 68 to 72). The
-interface allows them, because the block expects the next row of the oldest
-K pass that has started.
+interface allows them, because the score engine may answer a pass from its
+first K beat.
 
 One point is excluded in ``signoff/kvb.toml``.
 
