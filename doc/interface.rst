@@ -215,9 +215,9 @@ bytes, stream beats ``2i`` and ``2i+1`` for token ``i``.
 
 A stream beat can be read five cycles or fewer after the R beat that
 completes it was accepted. With its stream waiting on nothing else (a context
-and a credit are there, it is the next beat of the pass, and a V pass is
-eligible) the beat appears on ``k_valid`` or ``v_valid`` at most ten cycles
-after that R beat.
+and a credit are there, it is the next beat of the pass, and a V beat's pass
+is eligible) the beat appears on ``k_valid`` or ``v_valid`` at most ten
+cycles after that R beat.
 
 K and V streams (east)
 ----------------------
