@@ -56,25 +56,28 @@ exactly one wait state (``apb_ready`` high in the second access cycle) with
 at the first edge of its access phase, which it does at the ``pclk`` edges
 from the third after ``rst_n`` falls to the second after it rises, or one
 edge later at either end when its synchronizer resolves late. Otherwise it
-goes to the core as usual. An access that was under way when the core reset
-asserted ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0 and is never
-repeated after the reset, however short the reset was: if the APB side saw
-the reset it ends the access itself, and otherwise the core, on leaving reset,
-answers a request that is still raised with an error acknowledge and does not
-execute it. An
-access therefore never waits for ``presetn`` to end. The one exception is an
-access that the core had already done and acknowledged before the reset, when
-the APB side saw that acknowledge but not the reset: it ends as usual, with
-the response that the core gave before the reset. A short reset cannot be
-told apart on the APB side from one that came just after the access.
+goes to the core as usual. An access whose request had been raised when the
+core reset asserted ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0 and is
+never repeated after the reset, however short the reset was: if the APB side
+saw the reset it ends the access itself, and otherwise the core, on leaving
+reset, answers a request that is still raised with an error acknowledge and
+does not execute it. An access therefore never waits for ``presetn`` to end.
+The one exception is an access that the core had already done and
+acknowledged before the reset, when the APB side saw that acknowledge but not
+the reset: it ends as usual, with the response that the core gave before the
+reset. A short reset cannot be told apart on the APB side from one that came
+just after the access.
 
-The APB side raises its request to the core at the end of the setup phase. The
-core takes requests again 16 ``clk`` cycles after it leaves reset. A request
-that is raised before that, as by an access whose setup phase a short reset
-fell into, is answered 40 cycles after the reset with ``apb_slverr`` = 1 and
-``apb_rdata`` = 0, and is not executed. An access that starts after the APB
-side has seen the reset end reaches the core later than that, and is
-executed as usual.
+The APB side raises its request to the core at the setup edge, or at the
+first later edge of the access at which it is out of APB reset and no longer
+sees a core reset. The core takes requests again 16 ``clk`` cycles after it
+leaves reset. A request that reaches it before that is answered 40 cycles
+after the reset with ``apb_slverr`` = 1 and ``apb_rdata`` = 0, and is not
+executed. This holds for an access whose setup phase a short reset fell into
+when its request rises at the setup edge. A request that rises later can
+reach the core after that, and is then executed as usual. An access that
+starts after the APB side has seen the reset end reaches the core later than
+that, and is executed as usual.
 
 An APB reset (``presetn`` alone) resets the APB slave only. The core, its
 registers and its traffic continue untouched. A write cut by an APB reset may
@@ -593,12 +596,16 @@ Where requests meet
        the reset at the first edge of the access phase (section Clocks and
        resets).
    * - APB access cut by a core reset, of any length
-     - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0; the write may or
-       may not have reached the register before the reset, which clears it
-       anyway. It is never repeated afterwards. If the APB side did not see
-       the reset, the core's error acknowledge ends the access. An access
-       whose acknowledge the APB side saw before a reset that it did not see
-       ends with that acknowledge's response.
+     - ends with ``apb_slverr`` = 1 and ``apb_rdata`` = 0 if its request had
+       been raised when the reset asserted; the write may or may not have
+       reached the register before the reset, which clears it anyway. It is
+       never repeated afterwards. If the APB side did not see the reset, the
+       core's error acknowledge ends the access. An access whose acknowledge
+       the APB side saw before a reset that it did not see ends with that
+       acknowledge's response. A request that rises at a later edge of the
+       access than the setup edge, after a short reset in its setup phase, is
+       executed as usual if it reaches the core once the core takes requests
+       again (section Clocks and resets).
    * - ``CTRL.ENABLE`` cleared while pages are in flight
      - descriptors stop; accepted pages drain; credit counters load only
        when ``STATUS.IDLE`` is 1.

@@ -479,10 +479,12 @@ port budgets.
        contents), core registers, credit counters, and the AXI slave with it
        as its ARESETn. The core leaves reset disabled.
      - APB slave. An access that the APB side sees in the reset ends after
-       one wait state with ``apb_slverr``. An access cut by the reset ends
-       with ``apb_slverr`` and is never repeated. A request raised before the
-       core takes requests again gets an error acknowledge 40 cycles after
-       the reset and is not executed.
+       one wait state with ``apb_slverr``. An access whose request had been
+       raised when the reset asserted ends with ``apb_slverr`` and is never
+       repeated. A request that reaches the core before it takes requests
+       again gets an error acknowledge 40 cycles after the reset and is not
+       executed; one that reaches it later is executed as usual, even when a
+       short reset fell into its setup phase and it rose at a later edge.
    * - ``presetn``
      - APB slave only
      - core, its registers and all traffic. An access whose setup phase falls
