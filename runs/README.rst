@@ -603,7 +603,7 @@ they only rank netlists. Hold, overflow and DRC need a layout and are left empty
      - 11,534 (sign-off cell area)
    * - `reset-min <reset-min.rst>`_, the directed bench of the shortest resets on the RTL before and after the change and on the netlists
      - 2026-12-21
-     - 30b3f1f
+     - 30b3c9c
      - simulation: fails before the change, passes after on RTL and every netlist
      -
      -

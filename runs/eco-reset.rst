@@ -2,7 +2,7 @@ Functional ECO of kvb: handshake outputs held by the synchronized resets
 ========================================================================
 
 ``kvb`` stays on release 1.1's routed layout, patched by the functional ECO
-of release 1.2 (runs/eco-1.2.rst). The RTL of commit 30b3f1f ANDs the seven
+of release 1.2 (runs/eco-1.2.rst). The RTL of commit 30b3c9c ANDs the seven
 ``clk`` handshake outputs with ``rst_n`` and the core's synchronized reset,
 and ``apb_ready`` with ``presetn`` and the APB slave's synchronized reset.
 No register changes, so the register-based ECO of release 1.2 would have

@@ -2,7 +2,7 @@ kvb9600 reset and hold
 ======================
 
 Three changes reached ``kvb9600``'s layout together: the handshake outputs
-also take the synchronized resets (RTL commit 30b3f1f), the macros' hold
+also take the synchronized resets (RTL commit 30b3c9c), the macros' hold
 checks carry the 10% derate (9d602b6), and clock skew is judged under the
 constraints' OCV with the common path's pessimism removed (53bfa70). The
 grade was laid out again from synthesis with ``make GRADE=kvb9600 route``

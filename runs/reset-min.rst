@@ -5,7 +5,7 @@ The locked bench never applied a reset of the minimum width, so the defect
 that let the handshake outputs follow the pin back up after a reset that two
 edges sample went unseen. ``tb/kvb_reset_min_tb.sv`` applies such resets
 (Rundu-KVB verification, section Resets of the minimum width). These are its
-runs around the RTL change of commit 30b3f1f, on 2026-12-21.
+runs around the RTL change of commit 30b3c9c, on 2026-12-21.
 
 .. list-table::
    :header-rows: 1
@@ -13,10 +13,10 @@ runs around the RTL change of commit 30b3f1f, on 2026-12-21.
    * - design
      - plusargs
      - result
-   * - RTL before the change (copies from the commit before 30b3f1f), ``clk`` at 0.937 and 0.833 ns
+   * - RTL before the change (copies from the commit before 30b3c9c), ``clk`` at 0.937 and 0.833 ns
      - ``+part=core``, ``+part=apb``
      - both fail
-   * - RTL of 30b3f1f, ``make check-reset-min-rtl`` in both grades
+   * - RTL of 30b3c9c, ``make check-reset-min-rtl`` in both grades
      - both parts
      - pass
    * - ``make case-reset-min`` (the gating by the pins alone, made by sed)
